@@ -1,0 +1,172 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the architecture review and their cover
+.. ----------------------------------------------------------------------------
+
+============================
+IPE Design Review Findings
+============================
+
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work by reviewers who had only
+the requirements and the plan, and who reported only faults they could show
+with a failing case. Each finding, its severity, the fix adopted in the IPE
+Specification or the reason for none, and the test or run that covers it are
+listed below. Testbench runs are named as ``ipe_tb test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - With S1 = A − B, A at 100/101, S1 at 5/7 and B empty, the walk of A
+       gives B an implied offer of 96 from S1. The pending walk of B then
+       prices S1 from its own order and sends A a candidate built on A's own
+       bid, which starts a third generation.
+     - serious
+     - Implied-in levels are first generation only. A combination skips an
+       implied-in level whose origin is the strategy's other leg, and pending
+       walks give implied-in candidates from real prices only.
+     - ``ipe_tb test=generations``
+   * - DR-2
+     - With S = A − B, A bid 100, B offer 97 and a stored implied bid of 3, an
+       improvement of B's implied offer from 99 to 98 makes B's pending walk
+       price S at 2 and overwrite the valid 3.
+     - serious
+     - Every evaluation prices each side as the best of all combinations and
+       compares the winner and its generation with the stored side.
+     - ``ipe_tb test=generations``
+   * - DR-3
+     - Leg X's implied bid of 100 × 50 comes from S1. When S1 partly fills,
+       fills out or drops to 90, the old best stays, and a better candidate
+       from S3 during the rescan is compared against the stale 100 and lost.
+     - serious
+     - Lanes send empty candidates. Any change from the current source
+       replaces the best at once and is quoted, and a worse or empty one also
+       starts a rescan whose candidates pass the ordinary compare. Every change
+       of a best is quoted, written into the leg copies and sets the walk
+       pending bit.
+     - ``ipe_tb test=rescan``
+   * - DR-4
+     - Two updates of leg A one cycle apart (bid withdrawn, then restored)
+       make the second evaluation of S read the book before the first has
+       written it, so S is left without its bid. Sustained, 24 changed
+       evaluations on 6 lanes fill the book port.
+     - serious
+     - The book address is compared from read to write-back and the newest
+       word forwarded. Write-backs are queued per lane and drained in cycles
+       without a read, and the walker's credits cover book cycles. The budget
+       counts E(1 + c)/N book cycles per lane and records that c = 1 leaves no
+       margin.
+     - ``ipe_tb test=hazards``, and ``ipe_tb test=workload`` for the rate
+   * - DR-5
+     - A one-tick move of a leg with 24 strategies changes 24 implied-out
+       sides. At one quote per ``strat_out`` beat the backlog grows and the
+       update interval approaches 24 cycles.
+     - serious
+     - Two quotes per beat, conflation of a waiting quote for the same
+       strategy side, and cE/2 ``strat_out`` beats in the budget.
+     - ``ipe_tb test=workload``
+   * - DR-6
+     - Each implied-in change costs every lane a read-modify-write of its leg
+       copy, so at k = 2 a lane needs 9 of its 8 cycles.
+     - serious
+     - The implied half stays in the leg copy, because the best-of rule of
+       DR-2 needs it. A leg update writes the whole record in one cycle, with
+       the hub joining the implied half. The budget E/N + 1 + 2k is derived in
+       the specification and k is measured.
+     - ``ipe_tb test=workload``
+   * - DR-7
+     - A leg update with 24 strategies sends 24 candidates to a compare stage
+       that takes one per cycle. The cell estimate also left out about 8,700
+       scan flip-flops and wide read ports.
+     - serious
+     - Lanes filter candidates against their leg copy. ``ipe_leg_best``
+       re-checks them and takes two per cycle, merging candidates for one leg.
+       The estimate is raised to 12,000 cells for the unit and about 54,000
+       for the block.
+     - ``ipe_tb test=hazards`` (several lanes, one leg, one cycle) and
+       ``ipe_tb test=workload``
+   * - DR-8
+     - With one fan-out slot per lane in each word, six legs that each belong
+       to 256 strategies of one lane need 1,536 words of the 1,024.
+     - serious
+     - Five 12-bit entries (valid, lane, index) per word and a last-word flag.
+       All 3,072 memberships then fit. The walker reads up to two words per
+       cycle and dispatches one entry per lane per cycle.
+     - ``ipe_tb test=hazards`` (a list in one lane, all 1,536 strategies
+       defined)
+   * - DR-9
+     - A steady stream of strategy updates that improve both legs keeps the
+       pending vectors busy. Leg updates, configuration writes and status
+       requests then wait without bound.
+     - serious
+     - After each pending walk the walker admits one waiting ingress packet.
+       The pending vectors merge repeated requests and cannot overflow.
+     - ``ipe_tb test=config_status``
+   * - DR-10
+     - Selecting ``clk_scan`` by ``scan_en`` hands the registers a free-running
+       ``clk_core`` at a random phase when ``scan_en`` falls, with a possible
+       runt pulse and a varying number of capture edges.
+     - serious
+     - The chip's clock controller holds ``clk_core`` low during shift and
+       gives the launch and capture pulses at 850 MHz, so the multiplexer
+       switches only while both clocks are low. ``scan_en`` settles before the
+       first pulse. The interface specification states the sequence.
+     - Scan shift and capture simulations of the final netlist, driving the
+       clocks by this sequence. These have not been run yet.
+   * - DR-11
+     - An 85 um slice held 83.2 um of macros, leaving 1.8 um for two 20 um
+       channels, and the hub needed 73.4 um of its 60 um. The block needed
+       613 um of 570 um.
+     - serious
+     - Channels sized by pin count (20 um and 10 um), slice order of
+       definition memory, book and leg copy with both north channels over the
+       book, fan-out banks back to back in 54 um, and a new cell-area
+       estimate. The core is about 577 by 144 um.
+     - The floorplan check of channel widths and pin sides, and the
+       global-route congestion map
+   * - DR-12
+     - 84 mW of SRAM power draws about 120 mA per rail. At 25% of the M6 and
+       M7 tracks the mesh alone drops 1.0 to 1.5% against the 0.6% planned,
+       while the 1.2% given to the rails cannot be used.
+     - moderate
+     - The 3% is split as 1.8% in M6 and M7, 0.4% in M5 and the vias, 0.2% in
+       the rails and 0.6% margin. M7 is a mesh at the widest strap width, the
+       position of the feed grid is stated, and the track share is reported
+       and held near 30%.
+     - The sign-off IR analysis fed at the 40 um feed points, with the report
+       of the M6 and M7 track share
+   * - DR-13
+     - The locked limit of 100,000 cells accepts a netlist far above the
+       planned 50,000 placed cells.
+     - moderate
+     - No change. The locked figure is a ceiling at twice the planned size,
+       because synthesis settings alone move the count by half. The planned
+       size is held by the first synthesis count and ``N_LANES``, and placed
+       cells are reported against 50,000.
+     - The first synthesis count, recorded with the choice of ``N_LANES``
+   * - DR-14
+     - Growing a list in place takes two writes. A walk between them stops
+       early, or runs into the next leg's list and prices those strategies
+       for the wrong leg.
+     - moderate
+     - A new list is written to unused words and switched in by one write of
+       the leg table entry. A walk uses the entry that it read at its start.
+     - ``ipe_tb test=config_status``
+
+Two smaller corrections were made to the plan as well. The implied-out quantity
+is min(⌊qA/rA⌋, ⌊qB/rB⌋), and the project writes its own simulation model of
+``fakeram7_64x256``, because the kit ships only its Liberty and an empty
+Verilog stub.
+
+No run named in the table has been made yet. Their results are recorded with
+the runs, and later changes to the architecture are reviewed in the same way.

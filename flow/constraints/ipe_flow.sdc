@@ -1,0 +1,15 @@
+# ==============================================================================
+# ipe_flow.sdc
+# Implementation constraints with scan left free
+# ==============================================================================
+
+# The flow times clk_core alone with scan_mode and scan_en free, so scan paths
+# get hold repair on the same tree as in shift. Sign-off times each mode with
+# its own file.
+
+create_clock -name clk_core -period 1176 [get_ports clk_core]
+set_clock_uncertainty -setup 35 [get_clocks clk_core]
+set_clock_uncertainty -hold  8  [get_clocks clk_core]
+
+source flow/constraints/ipe_common.sdc
+source flow/constraints/ipe_ports_core.sdc

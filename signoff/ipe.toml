@@ -1,0 +1,39 @@
+include = "signoff/ipe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ipe/1_synth.v"
+odb = "build/ipe/6_final.odb"
+
+# Functional mode first: it is the main mode.
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ipe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ipe_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/ipe_capture.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis, and the chains and clock-gate test enables are wired after global placement"
+
+# SRAM models used in simulation
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]

@@ -1,0 +1,2435 @@
+`timescale 1ns/1ps
+//------------------------------------------------------------------------------
+// ipe_tb.sv
+// Self-checking top-level testbench of the engine
+//------------------------------------------------------------------------------
+
+module ipe_tb;
+
+  import ipe_pkg::*;
+  import ipe_model_pkg::*;
+
+  //----------------------------------------------------------------------------
+  // Clocks and ports
+  //----------------------------------------------------------------------------
+
+  real           period_ns = 1.176;
+  logic          clk_core  = 1'b0;
+  logic          clk_scan  = 1'b0;
+  logic          rst_n     = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic          scan_en   = 1'b0;
+  logic [15:0]   scan_in   = '0;
+  wire  [15:0]   scan_out;
+
+  logic          leg_in_valid    = 1'b0;
+  wire           leg_in_ready;
+  logic [159:0]  leg_in_data     = '0;
+  wire           leg_out_valid;
+  logic          leg_out_ready   = 1'b0;
+  wire  [159:0]  leg_out_data;
+  logic          strat_in_valid  = 1'b0;
+  wire           strat_in_ready;
+  logic [159:0]  strat_in_data   = '0;
+  wire           strat_out_valid;
+  logic          strat_out_ready = 1'b0;
+  wire  [159:0]  strat_out_data;
+
+  // Port values set by the bench procedures, copied to the ports by the
+  // per-cycle process so that the simulator sees every change
+  logic          rst_n_drive           = 1'b0;
+  logic          leg_in_valid_drive    = 1'b0;
+  logic [159:0]  leg_in_data_drive     = '0;
+  logic          leg_out_ready_drive   = 1'b0;
+  logic          strat_in_valid_drive  = 1'b0;
+  logic [159:0]  strat_in_data_drive   = '0;
+  logic          strat_out_ready_drive = 1'b0;
+
+  ipe_top dut (
+    .clk_core        (clk_core),
+    .clk_scan        (clk_scan),
+    .rst_n           (rst_n),
+    .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .leg_in_valid    (leg_in_valid),
+    .leg_in_ready    (leg_in_ready),
+    .leg_in_data     (leg_in_data),
+    .leg_out_valid   (leg_out_valid),
+    .leg_out_ready   (leg_out_ready),
+    .leg_out_data    (leg_out_data),
+    .strat_in_valid  (strat_in_valid),
+    .strat_in_ready  (strat_in_ready),
+    .strat_in_data   (strat_in_data),
+    .strat_out_valid (strat_out_valid),
+    .strat_out_ready (strat_out_ready),
+    .strat_out_data  (strat_out_data)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always #5.0 clk_scan = ~clk_scan;
+
+  //----------------------------------------------------------------------------
+  // Run control
+  //----------------------------------------------------------------------------
+
+  localparam int LATENCY_LIMIT = 14;
+  localparam int BARRIER_LEG   = 63;
+
+  string  test_name;
+  bit     trace;
+  bit     failed      = 1'b0;
+  longint cycle       = 0;
+  longint cycle_limit = 400000;
+  longint edge_now    = 0;
+
+  logic [31:0] random_state = 32'h2545_f491;
+
+  //----------------------------------------------------------------------------
+  // Link state
+  //----------------------------------------------------------------------------
+
+  localparam int READY_ON     = 0;
+  localparam int READY_OFF    = 1;
+  localparam int READY_RANDOM = 2;
+
+  logic [159:0] leg_queue   [$];
+  logic [159:0] strat_queue [$];
+  bit           leg_presenting     = 1'b0;
+  bit           strat_presenting   = 1'b0;
+  longint       leg_present_edge   = 0;
+  longint       strat_present_edge = 0;
+  int           leg_gap_max        = 0;
+  int           strat_gap_max      = 0;
+  int           leg_gap_left       = 0;
+  int           strat_gap_left     = 0;
+
+  // Strategy link pacing: one strategy credit per pace_legs accepted leg updates
+  bit           pace_enable        = 1'b0;
+  int           pace_legs          = 4;
+  int           pace_count         = 0;
+  int           strat_credit       = 0;
+
+  int           leg_out_mode       = 0;
+  int           strat_out_mode     = 0;
+  int           leg_out_percent    = 100;
+  int           strat_out_percent  = 100;
+
+  bit           leg_out_waiting    = 1'b0;
+  bit           strat_out_waiting  = 1'b0;
+  logic [159:0] leg_out_held       = '0;
+  logic [159:0] strat_out_held     = '0;
+  int           quiet_cycles       = 0;
+  longint       last_output_edge   = 0;
+  event         serviced;
+
+  // Reset tracking
+  bit           reset_active       = 1'b0;
+  bit           reset_strict       = 1'b0;
+  longint       reset_low_edge     = -1;
+  longint       reset_high_edge    = -1;
+  logic         leg_ready_seen     = 1'b0;
+  logic         strat_ready_seen   = 1'b0;
+
+  // Counts since the last reset
+  longint       leg_updates            = 0;
+  longint       strat_updates          = 0;
+  longint       config_writes          = 0;
+  longint       dropped_leg            = 0;
+  longint       dropped_strat          = 0;
+  longint       in_slots               = 0;
+  longint       out_slots              = 0;
+  longint       leg_accepts            = 0;
+  longint       strat_accepts          = 0;
+  longint       last_leg_accept_edge   = 0;
+  longint       last_strat_accept_edge = 0;
+  longint       last_leg_wait          = 0;
+  longint       first_quote_edge       = -1;
+  longint       leg_accept_gap_min     = 1000000;
+
+  //----------------------------------------------------------------------------
+  // Quote records and configuration shadows
+  //----------------------------------------------------------------------------
+
+  out_level_t   last_out_bid    [MODEL_IDS];
+  out_level_t   last_out_offer  [MODEL_IDS];
+  level_t       last_in_bid     [NUM_LEGS];
+  level_t       last_in_offer   [NUM_LEGS];
+
+  strat_def_t   planned         [MODEL_IDS];
+  bit           listed          [MODEL_IDS];
+  logic [10:0]  leg_table       [NUM_LEGS];
+  logic [63:0]  fanout          [1024];
+  int           fanout_next     = 0;
+
+  // Books and leg-table entries as sent, ahead of acceptance
+  book_t        leg_book_next   [NUM_LEGS];
+  book_t        strat_book_next [MODEL_IDS];
+  logic [10:0]  leg_table_next  [NUM_LEGS];
+  bit           leg_live        [NUM_LEGS];
+  bit           live_dirty      = 1'b1;
+
+  // A strategy that must never be priced (second-generation run)
+  int           forbidden_id    = -1;
+
+  //----------------------------------------------------------------------------
+  // Status requests
+  //----------------------------------------------------------------------------
+
+  typedef struct {
+    logic [3:0]  item;
+    logic [10:0] address;
+    logic [7:0]  tag;
+    bit          settled;
+    longint      leg_updates;
+    longint      strat_updates;
+    longint      config_writes;
+    longint      dropped_leg;
+    longint      dropped_strat;
+    logic [10:0] leg_entry;
+    longint      accept_edge;
+  } request_t;
+
+  request_t       requests [$];
+  logic [7:0]     tag_next = '0;
+  bit             tag_settled   [256];
+  implied_level_t tag_best      [256];
+  bit             tag_best_used [256];
+
+  logic [31:0]    counters_a [4];
+  logic [31:0]    counters_b [4];
+  logic [127:0]   counters_a_log      [$];
+  logic [127:0]   counters_b_log      [$];
+  longint         counters_a_log_edge [$];
+  longint         status_wait_max    = 0;
+  longint         last_response_edge = 0;
+
+  // Latency and workload state
+  longint latency_worst = 0;
+  int     latency_cases = 0;
+  longint fair     [NUM_LEGS];
+  bit     has_book [MODEL_IDS];
+
+  localparam int     WORK_PER_LANE = 112;
+  localparam longint TOP           = 64'sd2147483647;
+  localparam longint BOTTOM        = -64'sd2147483648;
+
+  //----------------------------------------------------------------------------
+  // Bench procedures
+  //----------------------------------------------------------------------------
+
+  // The procedures are static methods of a class, which Verilator compiles
+  // once each. As plain tasks and functions they were inlined at every call
+  // site and the bench took many minutes to build.
+  class bench;
+
+    static function automatic void fail(string reason);
+      if (failed)
+        return;
+      failed = 1'b1;
+      $display("BENCH FAIL %s [test %s, edge %0d]", reason, test_name, edge_now);
+      $finish;
+    endfunction
+
+    static function automatic void require(bit condition, string reason);
+      if (!condition)
+        fail(reason);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Random numbers
+    //--------------------------------------------------------------------------
+
+    static function automatic logic [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    // Uniform in [low, high]
+    static function automatic int random_range(int low, int high);
+      return low + int'(random32() % 32'(high - low + 1));
+    endfunction
+
+    static function automatic bit chance(int percent);
+      return random_range(0, 99) < percent;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Packets
+    //--------------------------------------------------------------------------
+
+    static function automatic level_t make_level_of(longint price, longint qty);
+      level_t level;
+      level.price = price[31:0];
+      level.qty   = qty[21:0];
+      return level;
+    endfunction
+
+    static function automatic book_t make_book(longint bid_price, longint bid_qty,
+                                        longint offer_price, longint offer_qty);
+      book_t book;
+      book.bid   = make_level_of(bid_price, bid_qty);
+      book.offer = make_level_of(offer_price, offer_qty);
+      return book;
+    endfunction
+
+    static function automatic logic [159:0] leg_packet(int leg, book_t book);
+      logic [159:0] packet;
+      packet            = '0;
+      packet[159:156]   = PKT_BOOK;
+      packet[155:150]   = leg[5:0];
+      packet[107:0]     = book;
+      return packet;
+    endfunction
+
+    static function automatic logic [159:0] strat_packet(int id, book_t book);
+      logic [159:0] packet;
+      packet            = '0;
+      packet[159:156]   = PKT_BOOK;
+      packet[155:145]   = id[10:0];
+      packet[107:0]     = book;
+      return packet;
+    endfunction
+
+    static function automatic logic [159:0] config_packet(logic [3:0] table_code, int address, logic [63:0] data);
+      logic [159:0] packet;
+      packet            = '0;
+      packet[159:156]   = PKT_CONFIG;
+      packet[155:152]   = table_code;
+      packet[150:140]   = address[10:0];
+      packet[63:0]      = data;
+      return packet;
+    endfunction
+
+    static function automatic logic [159:0] status_packet(logic [3:0] item, int address, logic [7:0] tag);
+      logic [159:0] packet;
+      packet            = '0;
+      packet[159:156]   = PKT_STATUS;
+      packet[155:152]   = item;
+      packet[150:140]   = address[10:0];
+      packet[139:132]   = tag;
+      return packet;
+    endfunction
+
+    static function automatic void send_leg(int leg, book_t book);
+      leg_book_next[leg] = book;
+      leg_queue.push_back(leg_packet(leg, book));
+    endfunction
+
+    static function automatic void send_strat(int id, book_t book);
+      if (id_exists(id))
+        strat_book_next[id] = book;
+      strat_queue.push_back(strat_packet(id, book));
+    endfunction
+
+    static function automatic void send_config(logic [3:0] table_code, int address, logic [63:0] data);
+      leg_queue.push_back(config_packet(table_code, address, data));
+    endfunction
+
+    static function automatic logic [7:0] send_status(logic [3:0] item, int address, bit settled);
+      logic [7:0] tag;
+      tag                = tag_next;
+      tag_next           = tag_next + 8'd1;
+      tag_settled[tag]   = settled;
+      tag_best_used[tag] = 1'b0;
+      leg_queue.push_back(status_packet(item, address, tag));
+      return tag;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // State after reset
+    //--------------------------------------------------------------------------
+
+    static function automatic void clear_state();
+      model_reset();
+      for (int id = 0; id < MODEL_IDS; id++) begin
+        last_out_bid[id]    = '0;
+        last_out_offer[id]  = '0;
+        planned[id]         = '0;
+        listed[id]          = 1'b0;
+        strat_book_next[id] = '0;
+      end
+      for (int x = 0; x < NUM_LEGS; x++) begin
+        last_in_bid[x]   = '0;
+        last_in_offer[x] = '0;
+        leg_table[x]     = '0;
+        leg_table_next[x] = '0;
+        leg_book_next[x] = '0;
+      end
+      for (int w = 0; w < 1024; w++)
+        fanout[w] = '0;
+      fanout_next   = 0;
+      live_dirty    = 1'b1;
+      leg_updates   = 0;
+      strat_updates = 0;
+      config_writes = 0;
+      dropped_leg   = 0;
+      dropped_strat = 0;
+      in_slots      = 0;
+      out_slots     = 0;
+      counters_a_log.delete();
+      counters_b_log.delete();
+      counters_a_log_edge.delete();
+      requests.delete();
+      leg_queue.delete();
+      strat_queue.delete();
+      for (int i = 0; i < 4; i++) begin
+        counters_a[i] = '0;
+        counters_b[i] = '0;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Per-cycle service
+    //--------------------------------------------------------------------------
+
+    static task automatic step();
+      @(serviced);
+    endtask
+
+    static task automatic steps(int count);
+      repeat (count)
+        step();
+    endtask
+
+    static function automatic bit in_reset_window();
+      if (rst_n_drive == 1'b0)
+        return 1'b1;
+      return reset_high_edge >= 0 && edge_now <= reset_high_edge + CLEAR_CYCLES + 3;
+    endfunction
+
+    static function automatic void drive_reset();
+      logic next;
+      next = !reset_active;
+      if (rst_n_drive == 1'b1 && next == 1'b0) begin
+        reset_low_edge  = edge_now;
+        reset_high_edge = -1;
+        on_reset();
+      end
+      if (rst_n_drive == 1'b0 && next == 1'b1)
+        reset_high_edge = edge_now;
+      rst_n_drive = next;
+    endfunction
+
+    // Everything in flight is discarded; a presented packet stays presented
+    static function automatic void on_reset();
+      clear_state();
+      leg_out_waiting   = 1'b0;
+      strat_out_waiting = 1'b0;
+    endfunction
+
+    static function automatic void check_reset_window();
+      longint clear_end;
+      if (reset_low_edge < 0)
+        return;
+      clear_end = reset_high_edge + CLEAR_CYCLES + 4;
+
+      // No transfer after the first edge that samples reset low. A transfer at
+      // that edge itself is allowed and discarded, since ready is a register.
+      if (rst_n_drive == 1'b0 && reset_strict && edge_now > reset_low_edge) begin
+        if (leg_presenting && leg_in_ready !== 1'b0)
+          fail("leg_in transfer while reset is sampled low");
+        if (strat_presenting && strat_in_ready !== 1'b0)
+          fail("strat_in transfer while reset is sampled low");
+      end
+
+      // Readies low from R to R+259 and high at R+260
+      if (rst_n_drive == 1'b1 && reset_high_edge >= 0 && edge_now < clear_end) begin
+        if (leg_in_ready !== 1'b0)
+          fail($sformatf("leg_in_ready high at R+%0d", edge_now - reset_high_edge));
+        if (strat_in_ready !== 1'b0)
+          fail($sformatf("strat_in_ready high at R+%0d", edge_now - reset_high_edge));
+      end
+      if (reset_high_edge >= 0 && edge_now == clear_end) begin
+        if (leg_in_ready !== 1'b1 || strat_in_ready !== 1'b1)
+          fail("input readies not high at R+260");
+      end
+
+      // Output valids low from the edge after reset is sampled low
+      if ((rst_n_drive == 1'b0 && reset_strict && edge_now > reset_low_edge) ||
+          (reset_high_edge >= 0 && edge_now <= clear_end)) begin
+        if (leg_out_valid !== 1'b0 || strat_out_valid !== 1'b0)
+          fail("output valid high during reset or clear");
+      end
+    endfunction
+
+    static function automatic logic choose_ready(int mode, int percent);
+      case (mode)
+        READY_ON:  return 1'b1;
+        READY_OFF: return 1'b0;
+        default:   return chance(percent);
+      endcase
+    endfunction
+
+    static function automatic void service_outputs();
+      bit outputs_live;
+      outputs_live = !reset_active && reset_low_edge >= 0 &&
+                     !(reset_high_edge >= 0 && edge_now <= reset_high_edge + CLEAR_CYCLES + 4);
+
+      if (!outputs_live) begin
+        leg_out_ready_drive     = 1'b0;
+        strat_out_ready_drive   = 1'b0;
+        leg_out_waiting   = 1'b0;
+        strat_out_waiting = 1'b0;
+        quiet_cycles      = 0;
+        return;
+      end
+
+      // Valid and data held until taken
+      if (leg_out_waiting) begin
+        if (leg_out_valid !== 1'b1)
+          fail("leg_out_valid dropped before the transfer");
+        if (leg_out_data !== leg_out_held)
+          fail("leg_out_data changed before the transfer");
+      end
+      if (strat_out_waiting) begin
+        if (strat_out_valid !== 1'b1)
+          fail("strat_out_valid dropped before the transfer");
+        if (strat_out_data !== strat_out_held)
+          fail("strat_out_data changed before the transfer");
+      end
+      if (leg_out_valid !== 1'b0 && leg_out_valid !== 1'b1)
+        fail("leg_out_valid unknown");
+      if (strat_out_valid !== 1'b0 && strat_out_valid !== 1'b1)
+        fail("strat_out_valid unknown");
+
+      leg_out_ready_drive   = choose_ready(leg_out_mode, leg_out_percent);
+      strat_out_ready_drive = choose_ready(strat_out_mode, strat_out_percent);
+
+      if (leg_out_valid && leg_out_ready_drive)
+        take_leg_beat(leg_out_data);
+      if (strat_out_valid && strat_out_ready_drive)
+        take_strat_beat(strat_out_data);
+
+      leg_out_waiting   = leg_out_valid && !leg_out_ready_drive;
+      strat_out_waiting = strat_out_valid && !strat_out_ready_drive;
+      leg_out_held      = leg_out_data;
+      strat_out_held    = strat_out_data;
+      quiet_cycles      = (leg_out_valid || strat_out_valid) ? 0 : quiet_cycles + 1;
+      if (leg_out_valid || strat_out_valid)
+        last_output_edge = edge_now;
+    endfunction
+
+    static function automatic void service_inputs();
+      bit window;
+      window = in_reset_window() || reset_low_edge < 0;
+
+      // leg_in
+      if (!leg_presenting) begin
+        if (leg_gap_left > 0)
+          leg_gap_left--;
+        else if (leg_queue.size() > 0 && !reset_active) begin
+          leg_in_data_drive      = leg_queue.pop_front();
+          leg_presenting   = 1'b1;
+          leg_present_edge = edge_now;
+        end
+      end
+      leg_in_valid_drive = leg_presenting;
+      if (leg_presenting && leg_ready_seen === 1'b1 && !window) begin
+        accept_leg(leg_in_data_drive);
+        leg_presenting = 1'b0;
+        leg_gap_left   = (leg_gap_max > 0) ? random_range(0, leg_gap_max) : 0;
+      end
+
+      // strat_in
+      if (!strat_presenting) begin
+        if (strat_gap_left > 0)
+          strat_gap_left--;
+        else if (strat_queue.size() > 0 && !reset_active && (!pace_enable || strat_credit > 0)) begin
+          strat_in_data_drive      = strat_queue.pop_front();
+          strat_presenting   = 1'b1;
+          strat_present_edge = edge_now;
+          if (pace_enable)
+            strat_credit--;
+        end
+      end
+      strat_in_valid_drive = strat_presenting;
+      if (strat_presenting && strat_ready_seen === 1'b1 && !window) begin
+        accept_strat(strat_in_data_drive);
+        strat_presenting = 1'b0;
+        strat_gap_left   = (strat_gap_max > 0) ? random_range(0, strat_gap_max) : 0;
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Accepted input packets
+    //--------------------------------------------------------------------------
+
+    static function automatic void trace_beat(string link, logic [159:0] data);
+      if (trace)
+        $display("%0d %s %h", edge_now, link, data);
+    endfunction
+
+    static function automatic void accept_leg(logic [159:0] packet);
+      logic [3:0]  table_code;
+      logic [10:0] address;
+      request_t    request;
+
+      if (leg_accepts > 0 && edge_now - last_leg_accept_edge < leg_accept_gap_min)
+        leg_accept_gap_min = edge_now - last_leg_accept_edge;
+      trace_beat("leg_in   ", packet);
+      leg_accepts++;
+      last_leg_accept_edge = edge_now;
+      last_leg_wait        = edge_now - leg_present_edge;
+      table_code           = packet[155:152];
+      address              = packet[150:140];
+
+      case (packet[159:156])
+        PKT_BOOK: begin
+          leg_book[packet[155:150]] = packet[107:0];
+          leg_updates++;
+          if (pace_enable) begin
+            pace_count++;
+            if (pace_count >= pace_legs) begin
+              pace_count = 0;
+              strat_credit++;
+            end
+          end
+        end
+        PKT_CONFIG: begin
+          case (table_code)
+            CFG_DEFINITION:
+              if (int'(address[10:8]) < MODEL_LANES) begin
+                definition[address] = packet[63:0];
+                live_dirty          = 1'b1;
+                config_writes++;
+              end else
+                dropped_leg++;
+            CFG_FANOUT: begin
+              fanout[address[9:0]] = packet[63:0];
+              config_writes++;
+            end
+            CFG_LEG_TABLE: begin
+              leg_table[address[5:0]] = packet[10:0];
+              config_writes++;
+            end
+            default:
+              dropped_leg++;
+          endcase
+        end
+        PKT_STATUS: begin
+          request.item          = table_code;
+          request.address       = address;
+          request.tag           = packet[139:132];
+          request.settled       = tag_settled[packet[139:132]];
+          request.leg_updates   = leg_updates;
+          request.strat_updates = strat_updates;
+          request.config_writes = config_writes;
+          request.dropped_leg   = dropped_leg;
+          request.dropped_strat = dropped_strat;
+          request.leg_entry     = leg_table[address[5:0]];
+          request.accept_edge   = edge_now;
+          requests.push_back(request);
+        end
+        default:
+          dropped_leg++;
+      endcase
+    endfunction
+
+    static function automatic void accept_strat(logic [159:0] packet);
+      int id;
+      trace_beat("strat_in ", packet);
+      strat_accepts++;
+      last_strat_accept_edge = edge_now;
+      id = int'(packet[155:145]);
+      if (packet[159:156] == PKT_BOOK && id_exists(id)) begin
+        strat_book[id] = packet[107:0];
+        strat_updates++;
+      end else
+        dropped_strat++;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Output beats
+    //--------------------------------------------------------------------------
+
+    static function automatic bit leg_can_change(int leg);
+      if (live_dirty) begin
+        for (int x = 0; x < NUM_LEGS; x++)
+          leg_live[x] = 1'b0;
+        for (int id = 0; id < MODEL_IDS; id++)
+          if (is_active(id)) begin
+            leg_live[definition[id].leg_a] = 1'b1;
+            leg_live[definition[id].leg_b] = 1'b1;
+          end
+        live_dirty = 1'b0;
+      end
+      return leg_live[leg];
+    endfunction
+
+    static function automatic void take_in_quote(in_quote_t quote);
+      level_t previous;
+      string  where;
+      where    = $sformatf("implied-in quote leg %0d side %0d", quote.leg, quote.side);
+      previous = quote.side ? last_in_offer[quote.leg] : last_in_bid[quote.leg];
+      if (quote.generation != 2'd1)
+        fail($sformatf("%s has generation %0d", where, quote.generation));
+      if (quote.level.qty == '0 && quote.level.price != '0)
+        fail($sformatf("%s is empty with price %0d", where, $signed(quote.level.price)));
+      if (!leg_can_change(int'(quote.leg)) && is_empty(previous))
+        fail($sformatf("%s for a leg of no enabled strategy", where));
+      if (quote.side)
+        last_in_offer[quote.leg] = quote.level;
+      else
+        last_in_bid[quote.leg] = quote.level;
+      in_slots++;
+    endfunction
+
+    static function automatic void take_out_quote(out_quote_t quote);
+      out_level_t previous;
+      out_level_t value;
+      int         id;
+      string      where;
+      id    = int'(quote.strategy);
+      where = $sformatf("implied-out quote strategy %0d.%0d side %0d", id >> 8, id & 255, quote.side);
+      if (!id_exists(id))
+        fail($sformatf("%s names a lane that does not exist", where));
+      previous = quote.side ? last_out_offer[id] : last_out_bid[id];
+      if (quote.generation == 2'd3)
+        fail($sformatf("%s has generation 3", where));
+      if (quote.level.qty == '0 && (quote.level.price != '0 || quote.generation != 2'd0))
+        fail($sformatf("%s is empty with price %0d generation %0d", where,
+                       $signed(quote.level.price), quote.generation));
+      if (quote.level.qty != '0 && quote.generation == 2'd0)
+        fail($sformatf("%s has a level and generation 0", where));
+      if (!is_active(id) && is_empty(previous.level))
+        fail($sformatf("%s for a strategy that cannot change", where));
+      if (id == forbidden_id && quote.level.qty != '0)
+        fail($sformatf("%s: the strategy is priced from its own order", where));
+      value.generation = quote.generation;
+      value.level      = quote.level;
+      if (quote.side)
+        last_out_offer[id] = value;
+      else
+        last_out_bid[id] = value;
+      out_slots++;
+    endfunction
+
+    static function automatic void take_leg_beat(logic [159:0] data);
+      in_quote_t slot0;
+      in_quote_t slot1;
+      trace_beat("leg_out  ", data);
+      case (data[159:156])
+        PKT_IMPLIED_IN: begin
+          slot0 = data[63:0];
+          slot1 = data[127:64];
+          if (data[155:128] != '0)
+            fail("implied-in beat has bits set in [155:128]");
+          if (!slot0.valid)
+            fail("implied-in beat without slot 0");
+          take_in_quote(slot0);
+          if (slot1.valid)
+            take_in_quote(slot1);
+          if (first_quote_edge < 0)
+            first_quote_edge = edge_now;
+        end
+        PKT_STATUS:
+          take_status(data);
+        default:
+          fail($sformatf("leg_out beat of type %0h", data[159:156]));
+      endcase
+    endfunction
+
+    static function automatic void take_strat_beat(logic [159:0] data);
+      out_quote_t slot0;
+      out_quote_t slot1;
+      trace_beat("strat_out", data);
+      if (data[159:156] != PKT_IMPLIED_OUT)
+        fail($sformatf("strat_out beat of type %0h", data[159:156]));
+      if (data[155:144] != '0)
+        fail("implied-out beat has bits set in [155:144]");
+      slot0 = data[71:0];
+      slot1 = data[143:72];
+      if (!slot0.valid)
+        fail("implied-out beat without slot 0");
+      take_out_quote(slot0);
+      if (slot1.valid)
+        take_out_quote(slot1);
+      if (first_quote_edge < 0)
+        first_quote_edge = edge_now;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Status responses
+    //--------------------------------------------------------------------------
+
+    static function automatic void check_counters_a(request_t request, logic [127:0] data);
+      logic [31:0] value [4];
+      for (int i = 0; i < 4; i++)
+        value[i] = data[32*i +: 32];
+      if (value[0] != 32'(request.leg_updates))
+        fail($sformatf("counter of leg updates %0d, expected %0d", value[0], request.leg_updates));
+      if (value[2] != 32'(request.config_writes))
+        fail($sformatf("counter of configuration writes %0d, expected %0d", value[2], request.config_writes));
+      if (request.settled) begin
+        if (value[1] != 32'(request.strat_updates))
+          fail($sformatf("counter of strategy updates %0d, expected %0d", value[1], request.strat_updates));
+        if (value[3] != 32'(request.dropped_leg + request.dropped_strat))
+          fail($sformatf("counter of dropped packets %0d, expected %0d", value[3],
+                         request.dropped_leg + request.dropped_strat));
+      end else begin
+        if (value[1] > 32'(strat_updates) || value[1] < counters_a[1])
+          fail($sformatf("counter of strategy updates %0d outside [%0d, %0d]", value[1], counters_a[1], strat_updates));
+        if (value[3] < 32'(request.dropped_leg) || value[3] > 32'(request.dropped_leg + dropped_strat))
+          fail($sformatf("counter of dropped packets %0d outside [%0d, %0d]", value[3],
+                         request.dropped_leg, request.dropped_leg + dropped_strat));
+      end
+      counters_a = value;
+      counters_a_log.push_back(data);
+      counters_a_log_edge.push_back(request.accept_edge);
+    endfunction
+
+    static function automatic void check_counters_b(request_t request, logic [127:0] data);
+      logic [31:0] value [4];
+      for (int i = 0; i < 4; i++) begin
+        value[i] = data[32*i +: 32];
+        if (value[i] < counters_b[i])
+          fail($sformatf("counter B%0d fell from %0d to %0d", i, counters_b[i], value[i]));
+      end
+      if (value[1] > value[0])
+        fail($sformatf("changed evaluations %0d exceed evaluations %0d", value[1], value[0]));
+      if (64'(value[3]) > 2 * 64'(value[1]))
+        fail($sformatf("implied-out quotes %0d exceed twice the changed evaluations %0d", value[3], value[1]));
+      if (64'(value[3]) > out_slots)
+        fail($sformatf("counter of implied-out quotes %0d exceeds the %0d received", value[3], out_slots));
+      if (request.settled) begin
+        if (64'(value[3]) != out_slots)
+          fail($sformatf("counter of implied-out quotes %0d, received %0d", value[3], out_slots));
+        if (64'(value[2]) != in_slots)
+          fail($sformatf("counter of implied-in best changes %0d, implied-in quotes received %0d", value[2], in_slots));
+      end
+      counters_b = value;
+      counters_b_log.push_back(data);
+    endfunction
+
+    static function automatic void take_status(logic [159:0] data);
+      request_t       request;
+      logic [127:0]   payload;
+      implied_level_t best;
+      implied_level_t expected;
+      string          where;
+
+      if (requests.size() == 0)
+        fail("status response without a request");
+      request = requests.pop_front();
+      payload = data[127:0];
+      where   = $sformatf("status response item %0d address %0d tag %0d", request.item, request.address, request.tag);
+      if (data[155:152] != request.item || data[150:140] != request.address || data[139:132] != request.tag)
+        fail($sformatf("%s came back as item %0d address %0d tag %0d", where,
+                       data[155:152], data[150:140], data[139:132]));
+      if (edge_now - request.accept_edge > status_wait_max)
+        status_wait_max = edge_now - request.accept_edge;
+      last_response_edge = edge_now;
+
+      case (request.item)
+        STS_COUNTERS_A:
+          check_counters_a(request, payload);
+        STS_COUNTERS_B:
+          check_counters_b(request, payload);
+        STS_BEST_BID, STS_BEST_OFFER: begin
+          best = payload[70:0];
+          if (best.level.qty == '0 && best.level.price != '0)
+            fail($sformatf("%s: empty best with price %0d", where, $signed(best.level.price)));
+          if (tag_best_used[request.tag]) begin
+            expected = tag_best[request.tag];
+            if (best.level != expected.level ||
+                (!is_empty(expected.level) && (best.source != expected.source || best.origin != expected.origin)))
+              fail($sformatf("%s: best %0d x %0d source %0d origin %0d, model %0d x %0d source %0d origin %0d",
+                             where, $signed(best.level.price), best.level.qty, best.source, best.origin,
+                             $signed(expected.level.price), expected.level.qty, expected.source, expected.origin));
+          end
+        end
+        STS_LEG_TABLE:
+          if (payload[10:0] != request.leg_entry)
+            fail($sformatf("%s: leg table %03h, written %03h", where, payload[10:0], request.leg_entry));
+        default:
+          if (payload != '0)
+            fail($sformatf("%s: unknown item answered with data", where));
+      endcase
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Waiting
+    //--------------------------------------------------------------------------
+
+    static function automatic string leg_presenting_drive_text();
+      if (!leg_in_valid_drive)
+        return "nothing";
+      case (leg_in_data_drive[159:156])
+        PKT_BOOK:   return "a leg update";
+        PKT_CONFIG: return "a configuration write";
+        PKT_STATUS: return "a status request";
+        default:    return "a packet of another type";
+      endcase
+    endfunction
+
+    static function automatic string stall_text(string what);
+      string links;
+      string edges;
+      string strat_text;
+      strat_text = "nothing";
+      if (strat_in_valid_drive)
+        strat_text = "an update";
+      links = $sformatf("leg_in_ready %b with %s waiting, strat_in_ready %b with %s waiting",
+                        leg_in_ready, leg_presenting_drive_text(), strat_in_ready, strat_text);
+      edges = $sformatf("last leg_in transfer at %0d, last strat_in transfer at %0d, last output valid at %0d",
+                        last_leg_accept_edge, last_strat_accept_edge, last_output_edge);
+      return {what, ": ", links, ", ", edges};
+    endfunction
+
+    static function automatic bit links_empty();
+      return leg_queue.size() == 0 && strat_queue.size() == 0 && !leg_presenting && !strat_presenting;
+    endfunction
+
+    // The limits count cycles without progress on the input links or in the
+    // status responses
+    static task automatic wait_links_empty(int limit = 20000);
+      longint progress;
+      longint since;
+      since = edge_now;
+      while (!links_empty()) begin
+        progress = leg_accepts + strat_accepts;
+        step();
+        if (leg_accepts + strat_accepts != progress)
+          since = edge_now;
+        if (edge_now - since > limit)
+          fail(stall_text("input packets not accepted in time"));
+      end
+    endtask
+
+    static task automatic wait_responses(int limit = 20000);
+      longint progress;
+      longint since;
+      since = edge_now;
+      while (requests.size() > 0 || !links_empty()) begin
+        progress = leg_accepts + strat_accepts + longint'(requests.size());
+        step();
+        if (leg_accepts + strat_accepts + longint'(requests.size()) != progress)
+          since = edge_now;
+        if (edge_now - since > limit)
+          fail(stall_text("status responses missing"));
+      end
+    endtask
+
+    static task automatic wait_outputs_quiet(int span, int limit = 50000);
+      int waited;
+      waited       = 0;
+      quiet_cycles = 0;
+      while (quiet_cycles < span) begin
+        step();
+        waited++;
+        if (waited > limit)
+          fail(stall_text("outputs never went quiet"));
+      end
+    endtask
+
+    static function automatic void outputs_ready();
+      leg_out_mode   = READY_ON;
+      strat_out_mode = READY_ON;
+    endfunction
+
+    // A configuration write waits until the block is idle, so it serves as a barrier
+    static task automatic quiesce();
+      outputs_ready();
+      wait_links_empty();
+      send_config(CFG_LEG_TABLE, BARRIER_LEG, {53'd0, leg_table[BARRIER_LEG]});
+      void'(send_status(STS_COUNTERS_B, 0, 1'b0));
+      wait_responses();
+      wait_outputs_quiet(48);
+      void'(send_status(STS_COUNTERS_A, 0, 1'b1));
+      void'(send_status(STS_COUNTERS_B, 0, 1'b1));
+      wait_responses();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Checks against the model
+    //--------------------------------------------------------------------------
+
+    static function automatic string level_text(level_t level);
+      if (is_empty(level))
+        return "empty";
+      return $sformatf("%0d x %0d", $signed(level.price), level.qty);
+    endfunction
+
+    static function automatic bit same_out(out_level_t seen, out_level_t model);
+      if (is_empty(model.level))
+        return is_empty(seen.level);
+      return seen.level == model.level && seen.generation == model.generation;
+    endfunction
+
+    static function automatic void check_state(string label);
+      int mismatches;
+      mismatches = 0;
+      settle();
+      for (int id = 0; id < MODEL_IDS; id++) begin
+        if (!id_exists(id))
+          continue;
+        if (!same_out(last_out_bid[id], out_bid[id])) begin
+          mismatches++;
+          if (mismatches == 1)
+            $display("%s: strategy %0d.%0d bid quoted %s gen %0d, model %s gen %0d", label, id >> 8, id & 255,
+                     level_text(last_out_bid[id].level), last_out_bid[id].generation,
+                     level_text(out_bid[id].level), out_bid[id].generation);
+        end
+        if (!same_out(last_out_offer[id], out_offer[id])) begin
+          mismatches++;
+          if (mismatches == 1)
+            $display("%s: strategy %0d.%0d offer quoted %s gen %0d, model %s gen %0d", label, id >> 8, id & 255,
+                     level_text(last_out_offer[id].level), last_out_offer[id].generation,
+                     level_text(out_offer[id].level), out_offer[id].generation);
+        end
+      end
+      for (int x = 0; x < NUM_LEGS; x++) begin
+        if (last_in_bid[x] != best_bid[x].level && !(is_empty(last_in_bid[x]) && is_empty(best_bid[x].level))) begin
+          mismatches++;
+          if (mismatches == 1)
+            $display("%s: leg %0d implied bid quoted %s, model %s", label, x,
+                     level_text(last_in_bid[x]), level_text(best_bid[x].level));
+        end
+        if (last_in_offer[x] != best_offer[x].level && !(is_empty(last_in_offer[x]) && is_empty(best_offer[x].level))) begin
+          mismatches++;
+          if (mismatches == 1)
+            $display("%s: leg %0d implied offer quoted %s, model %s", label, x,
+                     level_text(last_in_offer[x]), level_text(best_offer[x].level));
+        end
+      end
+      if (mismatches > 0)
+        fail($sformatf("%s: %0d quoted sides differ from the model", label, mismatches));
+    endfunction
+
+    // Status reads of every implied-in best, compared with the model
+    static task automatic read_bests();
+      logic [7:0] tag;
+      settle();
+      for (int x = 0; x < NUM_LEGS; x++) begin
+        tag                = send_status(STS_BEST_BID, x, 1'b1);
+        tag_best[tag]      = best_bid[x];
+        tag_best_used[tag] = 1'b1;
+        tag                = send_status(STS_BEST_OFFER, x, 1'b1);
+        tag_best[tag]      = best_offer[x];
+        tag_best_used[tag] = 1'b1;
+      end
+      wait_responses();
+    endtask
+
+    static task automatic settle_and_check(string label);
+      quiesce();
+      check_state(label);
+    endtask
+
+    static task automatic check_bests(string label);
+      outputs_ready();
+      read_bests();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Configuration
+    //--------------------------------------------------------------------------
+
+    static function automatic void define(int id, int leg_a, int leg_b, int ratio_a, int ratio_b,
+                                   int cap, bit enable = 1'b1, int kind = 0, bit list = 1'b1);
+      strat_def_t def;
+      def            = '0;
+      def.leg_a      = leg_a[5:0];
+      def.leg_b      = leg_b[5:0];
+      def.ratio_a_m1 = 2'(ratio_a - 1);
+      def.ratio_b_m1 = 2'(ratio_b - 1);
+      def.enable     = enable;
+      def.kind       = kind[1:0];
+      def.qty_cap    = cap[21:0];
+      planned[id]    = def;
+      listed[id]     = list;
+      send_config(CFG_DEFINITION, id, def);
+    endfunction
+
+    // Lists of listed strategies per leg with the lanes interleaved, written to
+    // words from base on and switched in by one leg-table write each
+    static function automatic void write_lists(int base);
+      int            members  [$];
+      int            per_lane [MODEL_LANES][256];
+      int            count    [MODEL_LANES];
+      fanout_word_t  word;
+      int            slot;
+      int            address;
+      int            start;
+
+      address = base;
+      for (int x = 0; x < NUM_LEGS; x++) begin
+        members.delete();
+        for (int lane = 0; lane < MODEL_LANES; lane++)
+          count[lane] = 0;
+        for (int id = 0; id < MODEL_IDS; id++)
+          if (listed[id] && (int'(planned[id].leg_a) == x || int'(planned[id].leg_b) == x)) begin
+            per_lane[id >> 8][count[id >> 8]] = id;
+            count[id >> 8]++;
+          end
+        for (int rank = 0; rank < 256; rank++)
+          for (int lane = 0; lane < MODEL_LANES; lane++)
+            if (rank < count[lane])
+              members.push_back(per_lane[lane][rank]);
+
+        if (members.size() == 0) begin
+          if (leg_table_next[x] != '0)
+            write_leg_table(x, 11'd0);
+          continue;
+        end
+
+        start = address;
+        word  = '0;
+        slot  = 0;
+        for (int m = 0; m < members.size(); m++) begin
+          word.entry[slot].valid = 1'b1;
+          word.entry[slot].lane  = 3'(members[m] >> 8);
+          word.entry[slot].index = 8'(members[m] & 255);
+          slot++;
+          if (slot == ENTRIES || m == members.size() - 1) begin
+            word.last = (m == members.size() - 1);
+            send_config(CFG_FANOUT, address, word);
+            address++;
+            word = '0;
+            slot = 0;
+          end
+        end
+        write_leg_table(x, {1'b1, 10'(start)});
+      end
+      if (address > 1024)
+        fail($sformatf("fan-out lists need %0d words", address));
+      fanout_next = address;
+    endfunction
+
+    static function automatic void write_leg_table(int leg, logic [10:0] entry);
+      leg_table_next[leg] = entry;
+      send_config(CFG_LEG_TABLE, leg, {53'd0, entry});
+    endfunction
+
+    // Every listed strategy is evaluated again by walks of its legs
+    static function automatic void refresh_legs();
+      for (int x = 0; x < NUM_LEGS; x++)
+        if (leg_table_next[x][10])
+          send_leg(x, leg_book_next[x]);
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Reset
+    //--------------------------------------------------------------------------
+
+    static task automatic power_on_reset();
+      reset_strict   = 1'b0;
+      reset_active   = 1'b1;
+      reset_low_edge = 1;
+      on_reset();
+      steps(8);
+      reset_active = 1'b0;
+      steps(CLEAR_CYCLES + 8);
+      require(reset_high_edge >= 0, "reset was not released");
+    endtask
+
+    // Reset for a number of cycles, then wait for the clear to end
+    static task automatic reset_block(int low_cycles, bit strict);
+      reset_strict = strict;
+      reset_active = 1'b1;
+      steps(low_cycles);
+      reset_active = 1'b0;
+      step();
+    endtask
+
+    static task automatic wait_clear_done();
+      while (edge_now <= reset_high_edge + CLEAR_CYCLES + 4)
+        step();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Latency of one update on an idle block
+    //--------------------------------------------------------------------------
+
+    static task automatic measure_latency(string label, bit leg_link, logic [159:0] packet);
+      longint accept_edge;
+      longint latency;
+      int     waited;
+
+      outputs_ready();
+      first_quote_edge = -1;
+      if (leg_link)
+        leg_queue.push_back(packet);
+      else
+        strat_queue.push_back(packet);
+      wait_links_empty();
+      accept_edge = leg_link ? last_leg_accept_edge : last_strat_accept_edge;
+      waited = 0;
+      while (first_quote_edge < 0) begin
+        step();
+        waited++;
+        if (waited > 400)
+          fail($sformatf("%s: no quote after the update", label));
+      end
+      latency = first_quote_edge - accept_edge;
+      latency_cases++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("%s: first quote %0d cycles after the update", label, latency));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: workload
+    //--------------------------------------------------------------------------
+
+    // Workload mix
+    //   672 strategies, 112 in each lane, so a leg is in about 21 of them
+    //   on average, spread evenly over the lanes.
+    //   Ratios 1:1 for 70 %, 2:1, 1:2 and 3:2 for the rest; quantity caps 20 to 60.
+    //   Leg books hold 200 to 1000 lots a side, so the caps bind and a change of
+    //   quantity alone moves no implied-out side. A third of the strategies have
+    //   a real book of 5 to 15 lots, 2 to 4 ticks either side of the legs'
+    //   spread value, so implied-in prices sit behind the real ones.
+    //   Updates: 80 % leg, 20 % strategy. Of the leg updates 65 % change
+    //   quantities only and 35 % move one side by one tick, which changes one
+    //   side of each strategy on the leg. Strategy updates change quantities or
+    //   move one side by 2 to 4 ticks, half each.
+    //   Evaluations per accepted update: 0.8 x 21 + 0.2 from first walks, plus
+    //   about 9 from the pending walks that implied-in changes start.
+
+    static function automatic longint spread_value(int id);
+      strat_def_t def;
+      def = planned[id];
+      return (longint'(def.ratio_a_m1) + 1) * fair[def.leg_a] - (longint'(def.ratio_b_m1) + 1) * fair[def.leg_b];
+    endfunction
+
+    static task automatic workload_config();
+      int leg_a;
+      int leg_b;
+      int shape;
+      int id;
+      for (int x = 0; x < NUM_LEGS; x++)
+        fair[x] = 20000 + 37 * x;
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int index = 0; index < WORK_PER_LANE; index++) begin
+          id    = strategy_id(lane, index);
+          leg_a = index % NUM_LEGS;
+          leg_b = (leg_a + 1 + lane + MODEL_LANES * (index / NUM_LEGS)) % NUM_LEGS;
+          shape = (index * 7 + lane) % 10;
+          case (shape)
+            7:       define(id, leg_a, leg_b, 2, 1, 20 + 10 * (index % 5));
+            8:       define(id, leg_a, leg_b, 1, 2, 20 + 10 * (index % 5));
+            9:       define(id, leg_a, leg_b, 3, 2, 20 + 10 * (index % 5));
+            default: define(id, leg_a, leg_b, 1, 1, 20 + 10 * (index % 5));
+          endcase
+          has_book[id] = ((index + lane) % 3 == 0);
+        end
+      write_lists(0);
+    endtask
+
+    static function automatic book_t workload_leg_book(int leg);
+      return make_book(fair[leg] - 1, random_range(200, 1000), fair[leg] + 1, random_range(200, 1000));
+    endfunction
+
+    static function automatic book_t workload_strat_book(int id);
+      longint value;
+      value = spread_value(id);
+      return make_book(value - random_range(2, 4), random_range(5, 15), value + random_range(2, 4), random_range(5, 15));
+    endfunction
+
+    static function automatic void workload_update();
+      int    leg;
+      int    id;
+      book_t book;
+      if (chance(80)) begin
+        leg  = random_range(0, NUM_LEGS - 1);
+        book = leg_book[leg];
+        if (chance(65)) begin
+          book.bid.qty   = 22'(random_range(200, 1000));
+          book.offer.qty = 22'(random_range(200, 1000));
+        end else if (chance(50))
+          book.bid.price = (book.bid.price == 32'(fair[leg] - 1)) ? 32'(fair[leg] - 2) : 32'(fair[leg] - 1);
+        else
+          book.offer.price = (book.offer.price == 32'(fair[leg] + 1)) ? 32'(fair[leg] + 2) : 32'(fair[leg] + 1);
+        send_leg(leg, book);
+      end else begin
+        do
+          id = strategy_id(random_range(0, MODEL_LANES - 1), random_range(0, WORK_PER_LANE - 1));
+        while (!has_book[id]);
+        book = strat_book_next[id];
+        if (chance(50)) begin
+          book.bid.qty   = 22'(random_range(5, 15));
+          book.offer.qty = 22'(random_range(5, 15));
+        end else if (chance(50))
+          book.bid.price = 32'(spread_value(id) - random_range(2, 4));
+        else
+          book.offer.price = 32'(spread_value(id) + random_range(2, 4));
+        send_strat(id, book);
+      end
+    endfunction
+
+    static task automatic test_workload();
+      logic [31:0] a_before [4];
+      logic [31:0] b_before [4];
+      logic [31:0] a_after  [4];
+      logic [31:0] b_after  [4];
+      longint      edge_before;
+      longint      edge_after;
+      int          first_a;
+      int          first_b;
+      longint      updates;
+      longint      evaluations;
+      real         interval;
+      real         fanout_mean;
+
+      workload_config();
+      wait_links_empty();
+
+      // Opening books
+      for (int x = 0; x < NUM_LEGS; x++)
+        send_leg(x, workload_leg_book(x));
+      for (int id = 0; id < MODEL_IDS; id++)
+        if (id_exists(id) && has_book[id])
+          send_strat(id, workload_strat_book(id));
+      settle_and_check("workload opening");
+
+      // Warm-up, then a window between two counter reads, with load on both sides
+      pace_enable  = 1'b1;
+      pace_legs    = 4;
+      pace_count   = 0;
+      strat_credit = 0;
+      repeat (200)
+        workload_update();
+      first_a = counters_a_log.size();
+      first_b = counters_b_log.size();
+      void'(send_status(STS_COUNTERS_A, 0, 1'b0));
+      void'(send_status(STS_COUNTERS_B, 0, 1'b0));
+      repeat (800)
+        workload_update();
+      void'(send_status(STS_COUNTERS_A, 0, 1'b0));
+      void'(send_status(STS_COUNTERS_B, 0, 1'b0));
+      repeat (100)
+        workload_update();
+      while (counters_b_log.size() < first_b + 2)
+        step();
+      for (int i = 0; i < 4; i++) begin
+        a_before[i] = counters_a_log[first_a][32*i +: 32];
+        b_before[i] = counters_b_log[first_b][32*i +: 32];
+        a_after[i]  = counters_a_log[first_a + 1][32*i +: 32];
+        b_after[i]  = counters_b_log[first_b + 1][32*i +: 32];
+      end
+      edge_before = counters_a_log_edge[first_a];
+      edge_after  = counters_a_log_edge[first_a + 1];
+
+      updates     = longint'(a_after[0] - a_before[0]) + longint'(a_after[1] - a_before[1]);
+      evaluations = longint'(b_after[0] - b_before[0]);
+      require(updates >= 300, $sformatf("measurement window holds only %0d updates", updates));
+      interval    = real'(edge_after - edge_before) / real'(updates);
+      fanout_mean = real'(evaluations) / real'(updates);
+      $display("workload window: %0d updates (%0d leg, %0d strategy) in %0d cycles", updates,
+               a_after[0] - a_before[0], a_after[1] - a_before[1], edge_after - edge_before);
+      $display("FIGURE update_interval_cycles %0.2f", interval);
+      $display("FIGURE fanout_per_update %0.2f", fanout_mean);
+      $display("FIGURE changed_share %0.2f", real'(b_after[1] - b_before[1]) / real'(evaluations));
+      $display("FIGURE implied_in_changes_per_update %0.2f", real'(b_after[2] - b_before[2]) / real'(updates));
+
+      pace_enable = 1'b0;
+      settle_and_check("workload end");
+      check_bests("workload end");
+      require(interval <= 8.0, $sformatf("update interval %0.2f cycles above 8.0", interval));
+      require(fanout_mean >= 24.0, $sformatf("fan-out %0.2f below 24.0", fanout_mean));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Tests: idle latency
+    //--------------------------------------------------------------------------
+
+    static function automatic book_t quoted_book(longint fair_price, longint depth);
+      return make_book(fair_price - depth, 100, fair_price + depth, 100);
+    endfunction
+
+    // Lane l holds (l,0) = l - (10+l) and (l,1) = (20+l) - l, so leg l is walked in one
+    // lane alone; leg 40 has one strategy in every lane; leg 50 has thirty
+    static task automatic test_latency_leg();
+      book_t book;
+      int    legs [8] = '{0, 1, 2, 3, 4, 5, 40, 50};
+      int    leg;
+
+      for (int lane = 0; lane < MODEL_LANES; lane++) begin
+        define(strategy_id(lane, 0), lane, 10 + lane, 1, 1, 1000);
+        define(strategy_id(lane, 1), 20 + lane, lane, 1 + lane % 4, 1 + (lane + 1) % 4, 1000);
+        define(strategy_id(lane, 2), 40, 41 + lane, 1 + lane % 4, 1 + (lane + 2) % 4, 1000);
+        for (int k = 0; k < 5; k++)
+          define(strategy_id(lane, 3 + k), 51 + k, 50, 1 + k % 3, 1, 1000);
+      end
+      write_lists(0);
+      set_fair(1000, 10);
+      for (int x = 0; x < 56; x++)
+        send_leg(x, quoted_book(fair[x], 1));
+      settle_and_check("latency_leg opening");
+
+      for (int round = 0; round < 6; round++)
+        for (int i = 0; i < 8; i++) begin
+          leg  = legs[i];
+          book = leg_book_next[leg];
+          if (round % 2 == 0)
+            book.bid.price = book.bid.price + ((round % 4 == 0) ? 32'sd1 : -32'sd1);
+          else
+            book.offer.price = book.offer.price + ((round % 4 == 1) ? 32'sd1 : -32'sd1);
+          if (round == 4)
+            book.bid.qty = 22'd0;
+          leg_book_next[leg] = book;
+          measure_latency($sformatf("leg %0d round %0d", leg, round), 1'b1, leg_packet(leg, book));
+          quiesce();
+        end
+      settle_and_check("latency_leg end");
+      $display("latency_leg: %0d cases", latency_cases);
+      $display("FIGURE idle_latency_cycles %0d", latency_worst);
+    endtask
+
+    // Lane l holds (l,0) = 2l - (2l+1) and (l,1) = (20+2l) - (21+2l) with unequal ratios,
+    // each the only strategy of its legs
+    static task automatic test_latency_strat();
+      book_t book;
+      int    id;
+
+      for (int lane = 0; lane < MODEL_LANES; lane++) begin
+        define(strategy_id(lane, 0), 2 * lane, 2 * lane + 1, 1, 1, 1000);
+        define(strategy_id(lane, 1), 20 + 2 * lane, 21 + 2 * lane, 1 + (lane + 2) % 4, 1 + lane % 4, 1000);
+      end
+      write_lists(0);
+      set_fair(1000, 10);
+      for (int x = 0; x < 32; x++)
+        send_leg(x, quoted_book(fair[x], 1));
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int k = 0; k < 2; k++) begin
+          id = strategy_id(lane, k);
+          send_strat(id, make_book(spread_value(id) - 3, 20, spread_value(id) + 3, 20));
+        end
+      settle_and_check("latency_strat opening");
+
+      for (int round = 0; round < 4; round++)
+        for (int lane = 0; lane < MODEL_LANES; lane++)
+          for (int k = 0; k < 2; k++) begin
+            id   = strategy_id(lane, k);
+            book = strat_book_next[id];
+            case (round)
+              0: book.bid.price   = book.bid.price + 32'sd12;
+              1: book.offer.price = book.offer.price - 32'sd12;
+              2: book.bid.qty     = 22'd7;
+              default: book.offer.qty = 22'd0;
+            endcase
+            strat_book_next[id] = book;
+            measure_latency($sformatf("strategy %0d.%0d round %0d", lane, k, round), 1'b0, strat_packet(id, book));
+            quiesce();
+          end
+      settle_and_check("latency_strat end");
+      $display("latency_strat: %0d cases", latency_cases);
+      $display("FIGURE idle_latency_cycles %0d", latency_worst);
+    endtask
+
+    // fair prices of the directed runs
+    static function automatic void set_fair(longint base, longint pitch);
+      for (int x = 0; x < NUM_LEGS; x++)
+        fair[x] = base + pitch * x;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Test: second generation
+    //--------------------------------------------------------------------------
+
+    static task automatic dr1_case(string label, int order);
+      int s1;
+      int s2;
+      s1 = strategy_id(0, 0);
+      s2 = strategy_id(3, 0);
+
+      // Empty books first
+      forbidden_id = -1;
+      send_leg(0, '0);
+      send_strat(s1, '0);
+      settle_and_check({label, " cleared"});
+
+      forbidden_id = s1;
+      case (order)
+        0: begin
+          send_leg(0, make_book(100, 10, 101, 10));
+          wait_links_empty();
+          steps(30);
+          send_strat(s1, make_book(5, 10, 7, 10));
+        end
+        1: begin
+          send_strat(s1, make_book(5, 10, 7, 10));
+          wait_links_empty();
+          steps(30);
+          send_leg(0, make_book(100, 10, 101, 10));
+        end
+        default: begin
+          send_strat(s1, make_book(5, 10, 7, 10));
+          send_leg(0, make_book(100, 10, 101, 10));
+        end
+      endcase
+      settle_and_check(label);
+
+      // B implied 93/96 from S1; S1 stays empty; S2 = C - B is second generation
+      require(last_in_bid[1] == make_level_of(93, 10) && last_in_offer[1] == make_level_of(96, 10),
+              $sformatf("%s: leg B implied %s / %s, expected 93 x 10 / 96 x 10", label,
+                        level_text(last_in_bid[1]), level_text(last_in_offer[1])));
+      require(is_empty(last_out_bid[s1].level) && is_empty(last_out_offer[s1].level),
+              $sformatf("%s: S1 has an implied-out side", label));
+      require(last_out_bid[s2].level == make_level_of(-46, 10) && last_out_bid[s2].generation == 2 &&
+              last_out_offer[s2].level == make_level_of(-41, 10) && last_out_offer[s2].generation == 2,
+              $sformatf("%s: S2 quoted %s / %s, expected -46 x 10 / -41 x 10 generation 2", label,
+                        level_text(last_out_bid[s2].level), level_text(last_out_offer[s2].level)));
+      check_bests(label);
+    endtask
+
+    static task automatic dr2_expect(string label, longint price, int generation);
+      int s;
+      s = strategy_id(1, 3);
+      settle_and_check(label);
+      require(last_out_bid[s].level == make_level_of(price, 10) && last_out_bid[s].generation == generation,
+              $sformatf("%s: S bid %s generation %0d, expected %0d x 10 generation %0d", label,
+                        level_text(last_out_bid[s].level), last_out_bid[s].generation, price, generation));
+    endtask
+
+    static task automatic test_generations();
+      int s;
+      int t;
+      int loop_ids [6];
+      int id;
+      book_t book;
+
+      // DR-1: S1 = A - B (legs 0, 1) and S2 = C - B (legs 2, 1)
+      define(strategy_id(0, 0), 0, 1, 1, 1, 1000);
+      define(strategy_id(3, 0), 2, 1, 1, 1, 1000);
+
+      // DR-2: S = A - B (legs 3, 4) and T = B - C (legs 4, 5)
+      s = strategy_id(1, 3);
+      t = strategy_id(4, 7);
+      define(s, 3, 4, 1, 1, 1000);
+      define(t, 4, 5, 1, 1, 1000);
+
+      // A loop of three legs and its mirror, where any third generation would show
+      for (int k = 0; k < 6; k++) begin
+        loop_ids[k] = strategy_id(k, 40 + k);
+        define(loop_ids[k], 10 + (k % 3), 10 + ((k + 1) % 3), 1 + k % 2, 1 + (k / 2) % 2, 500);
+      end
+      write_lists(0);
+
+      send_leg(2, make_book(50, 20, 52, 20));
+      settle_and_check("generations opening");
+      dr1_case("DR-1 leg first", 0);
+      dr1_case("DR-1 strategy first", 1);
+      dr1_case("DR-1 same cycle", 2);
+      forbidden_id = -1;
+
+      // DR-2 first order: the second-generation price stays behind the real one
+      send_leg(3, make_book(100, 10, 0, 0));
+      send_leg(4, make_book(0, 0, 97, 10));
+      send_leg(5, make_book(0, 0, 90, 10));
+      dr2_expect("DR-2 real only", 3, 1);
+      send_strat(t, make_book(0, 0, 9, 10));
+      dr2_expect("DR-2 implied 99", 3, 1);
+      send_strat(t, make_book(0, 0, 8, 10));
+      dr2_expect("DR-2 implied 98", 3, 1);
+
+      // Reverse order: a better second-generation price is not lost to a later real one
+      send_strat(t, make_book(0, 0, 4, 10));
+      dr2_expect("DR-2 implied 94", 6, 2);
+      send_leg(4, make_book(0, 0, 96, 10));
+      dr2_expect("DR-2 real 96 behind implied", 6, 2);
+      send_leg(4, make_book(0, 0, 93, 10));
+      dr2_expect("DR-2 real 93 ahead", 7, 1);
+      send_leg(4, make_book(0, 0, 94, 10));
+      dr2_expect("DR-2 equal price, lower generation", 6, 1);
+
+      // Loop: random books on legs 10-12 and the six strategies
+      for (int round = 0; round < 12; round++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (chance(50))
+            send_leg(10 + random_range(0, 2), make_book(random_range(90, 110), random_range(1, 40),
+                                                       random_range(111, 130), random_range(1, 40)));
+          else begin
+            id = loop_ids[random_range(0, 5)];
+            book = make_book(random_range(-30, 30), random_range(1, 40), random_range(31, 90), random_range(1, 40));
+            if (chance(20))
+              book.bid.qty = '0;
+            send_strat(id, book);
+          end
+        end
+        settle_and_check($sformatf("generation loop round %0d", round));
+      end
+      check_bests("generations end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: rescans
+    //--------------------------------------------------------------------------
+
+    // Leg X = 20 has S1 = X - 21 (lane 2), S2 = X - 22 (lane 0), S3 = X - 23 (lane 5)
+    // and 90 more strategies without books, so a rescan of X is long
+    static task automatic rescan_step(string label, int id, book_t book, int later_id, book_t later_book, int delay);
+      longint accept_edge;
+      longint latency;
+      int     waited;
+      outputs_ready();
+      first_quote_edge = -1;
+      send_strat(id, book);
+      wait_links_empty();
+      accept_edge = last_strat_accept_edge;
+      if (later_id >= 0) begin
+        steps(delay);
+        send_strat(later_id, later_book);
+      end
+      waited = 0;
+      while (first_quote_edge < 0) begin
+        step();
+        waited++;
+        if (waited > 400)
+          fail($sformatf("%s: no quote after the update", label));
+      end
+      latency = first_quote_edge - accept_edge;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("%s: first quote %0d cycles after the update", label, latency));
+      settle_and_check(label);
+    endtask
+
+    static task automatic test_rescan();
+      int s1;
+      int s2;
+      int s3;
+      int filler;
+
+      s1 = strategy_id(2, 0);
+      s2 = strategy_id(0, 1);
+      s3 = strategy_id(5, 2);
+      define(s1, 20, 21, 1, 1, 1000);
+      define(s2, 20, 22, 1, 1, 1000);
+      define(s3, 20, 23, 1, 1, 1000);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int k = 0; k < 15; k++)
+          define(strategy_id(lane, 10 + k), (k % 2 == 0) ? 20 : 30 + k, (k % 2 == 0) ? 30 + k : 20, 1, 1, 1000);
+      write_lists(0);
+      for (int x = 21; x < 24; x++)
+        send_leg(x, make_book(50, 100, 60, 100));
+      for (int x = 30; x < 45; x++)
+        send_leg(x, make_book(10, 100, 12, 100));
+      send_strat(s1, make_book(50, 50, 70, 50));
+      send_strat(s2, make_book(40, 20, 75, 20));
+      settle_and_check("rescan opening");
+      require(last_in_bid[20] == make_level_of(100, 50), "X implied bid is not 100 x 50 from S1");
+
+      // Partial fill, full fill
+      rescan_step("DR-3 partial fill", s1, make_book(50, 10, 70, 50), -1, '0, 0);
+      require(last_in_bid[20] == make_level_of(100, 10), "partial fill: X implied bid is not 100 x 10");
+      rescan_step("DR-3 full fill", s1, make_book(0, 0, 70, 50), -1, '0, 0);
+      require(last_in_bid[20] == make_level_of(90, 20), "full fill: X implied bid is not S2's 90 x 20");
+      rescan_step("DR-3 restore", s1, make_book(50, 50, 70, 50), -1, '0, 0);
+
+      // Worsening source, better candidate from S3 during the rescan
+      for (int delay = 0; delay <= 24; delay += 3) begin
+        rescan_step($sformatf("DR-3 worse source, better candidate %0d cycles later", delay),
+                    s1, make_book(35, 50, 70, 50), s3, make_book(47, 30, 0, 0), delay);
+        require(last_in_bid[20] == make_level_of(97, 30), "X implied bid is not S3's 97 x 30");
+        rescan_step("DR-3 clear S3", s3, '0, -1, '0, 0);
+        rescan_step("DR-3 restore S1", s1, make_book(50, 50, 70, 50), -1, '0, 0);
+      end
+
+      // Offer side: worsening source and a better offer arriving
+      for (int delay = 1; delay <= 13; delay += 4) begin
+        rescan_step($sformatf("DR-3 offer side, %0d cycles", delay),
+                    s1, make_book(50, 50, 80, 50), s3, make_book(0, 0, 62, 25), delay);
+        rescan_step("DR-3 offer clear S3", s3, '0, -1, '0, 0);
+        rescan_step("DR-3 offer restore", s1, make_book(50, 50, 70, 50), -1, '0, 0);
+      end
+      check_bests("rescan end");
+      $display("rescan: worst first quote %0d cycles", latency_worst);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: hazards
+    //--------------------------------------------------------------------------
+
+    static task automatic test_hazards();
+      book_t book;
+      int    target;
+      int    sources [MODEL_LANES];
+
+      // Leg 0 in twelve strategies over all lanes; (3,0) has a real book
+      for (int lane = 0; lane < MODEL_LANES; lane++) begin
+        define(strategy_id(lane, 0), 0, 1 + lane, 1, 1, 1000);
+        define(strategy_id(lane, 1), 7 + lane, 0, 1 + lane % 2, 1, 1000);
+      end
+
+      // DR-7: leg 30 in one strategy per lane, all against leg 31
+      for (int lane = 0; lane < MODEL_LANES; lane++) begin
+        sources[lane] = strategy_id(lane, 20);
+        define(sources[lane], 30, 31, 1, 1, 1000);
+      end
+      write_lists(0);
+      for (int x = 0; x < 13; x++)
+        send_leg(x, make_book(100 + x, 100, 104 + x, 100));
+      send_leg(31, make_book(50, 100, 60, 100));
+      target = strategy_id(3, 0);
+      send_strat(target, make_book(-5, 30, 2, 30));
+      settle_and_check("hazards opening");
+
+      // DR-4 on a leg: withdraw and restore one cycle apart
+      for (int round = 0; round < 4; round++) begin
+        book = leg_book_next[0];
+        send_leg(0, make_book(0, 0, book.offer.price, book.offer.qty));
+        send_leg(0, make_book(100 + round % 2, 100, book.offer.price, book.offer.qty));
+        settle_and_check($sformatf("DR-4 leg withdraw and restore %0d", round));
+        send_leg(0, make_book(101, 100, 104, 50));
+        send_leg(0, make_book(102, 90, 0, 0));
+        send_leg(0, make_book(99, 80, 105, 70));
+        settle_and_check($sformatf("DR-4 leg three in a row %0d", round));
+      end
+
+      // DR-4 on a strategy, and a leg update meeting a strategy update
+      for (int round = 0; round < 4; round++) begin
+        send_strat(target, '0);
+        send_strat(target, make_book(-5 + round, 30, 2 + round, 30));
+        settle_and_check($sformatf("DR-4 strategy withdraw and restore %0d", round));
+        send_strat(target, make_book(-4, 10, 3, 10));
+        send_strat(target, make_book(-3, 20, 0, 0));
+        send_strat(target, make_book(-6, 25, 1, 25));
+        settle_and_check($sformatf("DR-4 strategy three in a row %0d", round));
+        send_leg(0, make_book(100 + round, 100, 104, 100));
+        send_strat(target, make_book(-5, 30 + round, 2, 30));
+        settle_and_check($sformatf("leg and strategy update together %0d", round));
+      end
+      $display("hazards: closest leg_in acceptances %0d cycle(s) apart", leg_accept_gap_min);
+
+      // DR-7: six lanes send candidates for leg 30 in one cycle when leg 31 moves
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        send_strat(sources[lane], make_book(40, 10, 45, 10));
+      settle_and_check("DR-7 equal books");
+      send_leg(31, make_book(51, 100, 59, 100));
+      settle_and_check("DR-7 all equal, lowest id");
+      check_bests("DR-7 all equal, lowest id");
+
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        send_strat(sources[lane], make_book(40, 10 + lane, 45, 20 - lane));
+      send_leg(31, make_book(52, 100, 58, 100));
+      settle_and_check("DR-7 equal price, largest quantity");
+      check_bests("DR-7 equal price, largest quantity");
+
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        send_strat(sources[lane], make_book((lane == 3) ? 45 : 40 - lane, 10, (lane == 2) ? 41 : 45 + lane, 10));
+      send_leg(31, make_book(50, 100, 60, 100));
+      settle_and_check("DR-7 one lane ahead");
+      check_bests("DR-7 one lane ahead");
+
+      for (int round = 0; round < 6; round++) begin
+        send_leg(31, make_book(45 + random_range(0, 10), random_range(5, 100), 60 + random_range(0, 10), random_range(5, 100)));
+        if (round % 2 == 1)
+          send_strat(sources[random_range(0, 5)], make_book(random_range(35, 45), random_range(1, 20),
+                                                         random_range(45, 55), random_range(1, 20)));
+        settle_and_check($sformatf("DR-7 leg 31 moves %0d", round));
+      end
+      check_bests("hazards end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: capacity
+    //--------------------------------------------------------------------------
+
+    // All 1,536 strategies; leg 5 is in 200 strategies, all in lane 3
+    static task automatic test_capacity();
+      int    id;
+      int    leg_a;
+      int    leg_b;
+      logic [31:0] evaluations;
+
+      set_fair(5000, 25);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int index = 0; index < 256; index++) begin
+          id = strategy_id(lane, index);
+          if (lane == 3 && index < 200) begin
+            leg_a = 5;
+            leg_b = 6 + index % 58;
+          end else begin
+            leg_a = random_range(0, 62);
+            leg_a = (leg_a >= 5) ? leg_a + 1 : leg_a;
+            do begin
+              leg_b = random_range(0, 62);
+              leg_b = (leg_b >= 5) ? leg_b + 1 : leg_b;
+            end while (leg_b == leg_a);
+          end
+          define(id, leg_a, leg_b, random_range(1, 4), random_range(1, 4), random_range(10, 100),
+                 1'b1, random_range(0, 3));
+          has_book[id] = !(lane == 3 && index < 200) && chance(25);
+        end
+      write_lists(0);
+      $display("capacity: 1536 strategies in %0d fan-out words", fanout_next);
+      for (int x = 0; x < NUM_LEGS; x++)
+        if (x != 5)
+          send_leg(x, quoted_book(fair[x], random_range(1, 3)));
+      for (int i = 0; i < MODEL_IDS; i++)
+        if (id_exists(i) && has_book[i])
+          send_strat(i, make_book(spread_value(i) - random_range(2, 6), random_range(5, 50),
+                                  spread_value(i) + random_range(2, 6), random_range(5, 50)));
+      settle_and_check("capacity opening");
+
+      // DR-8: the one-lane list is walked whole
+      evaluations = counters_b[0];
+      send_leg(5, quoted_book(fair[5], 1));
+      settle_and_check("DR-8 walk of a one-lane list");
+      require(counters_b[0] - evaluations == 200,
+              $sformatf("walk of leg 5 evaluated %0d strategies, its list holds 200", counters_b[0] - evaluations));
+      evaluations = counters_b[0];
+      send_leg(5, quoted_book(fair[5], 2));
+      settle_and_check("DR-8 second walk");
+      require(counters_b[0] - evaluations == 200,
+              $sformatf("walk of leg 5 evaluated %0d strategies, its list holds 200", counters_b[0] - evaluations));
+
+      for (int round = 0; round < 3; round++) begin
+        repeat (100) begin
+          if (chance(60)) begin
+            leg_a = random_range(0, 63);
+            send_leg(leg_a, quoted_book(fair[leg_a] + random_range(-2, 2), random_range(1, 3)));
+          end else begin
+            do
+              id = strategy_id(random_range(0, 5), random_range(0, 255));
+            while (!has_book[id]);
+            send_strat(id, make_book(spread_value(id) - random_range(1, 6), random_range(5, 50),
+                                     spread_value(id) + random_range(1, 6), random_range(5, 50)));
+          end
+        end
+        settle_and_check($sformatf("capacity round %0d", round));
+      end
+      check_bests("capacity end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Shared small configuration for traffic runs
+    //--------------------------------------------------------------------------
+
+    // Sixteen strategies per lane on legs 0-15, a third with real books
+    static task automatic small_config(int per_lane);
+      int id;
+      int leg_a;
+      int leg_b;
+      set_fair(3000, 40);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int index = 0; index < per_lane; index++) begin
+          id    = strategy_id(lane, index);
+          leg_a = (index + 3 * lane) % 16;
+          leg_b = (leg_a + 1 + (index + lane) % 15) % 16;
+          define(id, leg_a, leg_b, 1 + (index % 7 == 3), 1 + (index % 5 == 4), 30 + index % 40);
+          has_book[id] = ((index + lane) % 3 == 0);
+        end
+      write_lists(0);
+    endtask
+
+    static function automatic void small_opening();
+      for (int x = 0; x < 16; x++)
+        send_leg(x, quoted_book(fair[x], 1));
+      for (int id = 0; id < MODEL_IDS; id++)
+        if (id_exists(id) && has_book[id] && listed[id])
+          send_strat(id, make_book(spread_value(id) - 3, 10, spread_value(id) + 3, 10));
+    endfunction
+
+    static function automatic void small_update();
+      int    leg;
+      int    id;
+      book_t book;
+      if (chance(60)) begin
+        leg  = random_range(0, 15);
+        book = leg_book_next[leg];
+        case (random_range(0, 3))
+          0: book.bid.price   = 32'(fair[leg] - random_range(1, 3));
+          1: book.offer.price = 32'(fair[leg] + random_range(1, 3));
+          2: book.bid.qty     = 22'(random_range(0, 60));
+          default: book.offer.qty = 22'(random_range(0, 60));
+        endcase
+        send_leg(leg, book);
+      end else begin
+        do
+          id = strategy_id(random_range(0, MODEL_LANES - 1), random_range(0, 15));
+        while (!has_book[id] || !listed[id]);
+        book = strat_book_next[id];
+        case (random_range(0, 3))
+          0: book.bid.price   = 32'(spread_value(id) - random_range(1, 5));
+          1: book.offer.price = 32'(spread_value(id) + random_range(1, 5));
+          2: book.bid.qty     = 22'(random_range(0, 20));
+          default: book.offer.qty = 22'(random_range(0, 20));
+        endcase
+        send_strat(id, book);
+      end
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Test: back-pressure
+    //--------------------------------------------------------------------------
+
+    static task automatic hold_output(string label, bit on_leg, int cycles);
+      longint slots_before;
+      outputs_ready();
+      if (on_leg)
+        leg_out_mode = READY_OFF;
+      else
+        strat_out_mode = READY_OFF;
+      repeat (400)
+        small_update();
+      slots_before = on_leg ? in_slots : out_slots;
+      steps(cycles);
+      require((on_leg ? leg_out_valid : strat_out_valid) === 1'b1,
+              $sformatf("%s: nothing waiting at the held output", label));
+      $display("%s: %0d of 400 updates accepted while held", label, 400 - leg_queue.size() - strat_queue.size());
+      outputs_ready();
+      settle_and_check(label);
+      check_bests(label);
+    endtask
+
+    static task automatic test_backpressure();
+      small_config(16);
+      small_opening();
+      settle_and_check("backpressure opening");
+      hold_output("leg_out held", 1'b1, 4000);
+      hold_output("strat_out held", 1'b0, 4000);
+
+      // Both outputs random, inputs with gaps
+      leg_gap_max       = 2;
+      strat_gap_max     = 3;
+      leg_out_mode      = READY_RANDOM;
+      strat_out_mode    = READY_RANDOM;
+      leg_out_percent   = 30;
+      strat_out_percent = 40;
+      repeat (600)
+        small_update();
+      wait_links_empty();
+      leg_gap_max   = 0;
+      strat_gap_max = 0;
+      settle_and_check("random ready");
+      check_bests("backpressure end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: reset
+    //--------------------------------------------------------------------------
+
+    static task automatic test_reset();
+      longint held_edge;
+
+      // Mid-traffic reset with packets presented on both links through it
+      small_config(16);
+      small_opening();
+      settle_and_check("reset opening");
+      leg_out_mode      = READY_RANDOM;
+      strat_out_mode    = READY_RANDOM;
+      leg_out_percent   = 50;
+      strat_out_percent = 50;
+      repeat (300)
+        small_update();
+      steps(150);
+      while (!leg_presenting || !strat_presenting) begin
+        if (leg_queue.size() == 0 && !leg_presenting)
+          small_update();
+        if (strat_queue.size() == 0 && !strat_presenting)
+          send_strat(strategy_id(0, 0), make_book(1, 1, 2, 1));
+        step();
+      end
+      reset_block(6, 1'b1);
+      leg_queue.delete();
+      strat_queue.delete();
+      wait_clear_done();
+      require(last_leg_accept_edge == reset_high_edge + CLEAR_CYCLES + 4 &&
+              last_strat_accept_edge == reset_high_edge + CLEAR_CYCLES + 4,
+              "packets held through reset not accepted at R+260");
+
+      // Cleared state: empty leg table, empty bests, counters of the held packets only
+      outputs_ready();
+      for (int x = 0; x < NUM_LEGS; x++)
+        void'(send_status(STS_LEG_TABLE, x, 1'b1));
+      check_bests("after reset");
+      settle_and_check("after reset");
+
+      // Configuration again, traffic, check
+      small_config(16);
+      refresh_legs();
+      small_opening();
+      repeat (200)
+        small_update();
+      settle_and_check("traffic after reset");
+
+      // One-cycle reset on an idle block, an access on each link at the first edge
+      reset_strict = 1'b1;
+      reset_active = 1'b1;
+      step();
+      reset_active = 1'b0;
+      void'(send_status(STS_COUNTERS_A, 0, 1'b0));
+      send_strat(strategy_id(2, 9), make_book(10, 10, 20, 10));
+      step();
+      require(leg_presenting && strat_presenting && leg_present_edge == reset_high_edge,
+              "first-cycle accesses not presented at R");
+      wait_clear_done();
+      held_edge = reset_high_edge + CLEAR_CYCLES + 4;
+      require(last_leg_accept_edge == held_edge && last_strat_accept_edge == held_edge,
+              "first-cycle accesses not accepted at R+260");
+      wait_responses();
+      require(counters_a[0] == 0 && counters_a[2] == 0 && counters_a[3] == 0,
+              "counters after a one-cycle reset are not zero");
+
+      // Reset while leg_out is held and the block is stalled
+      small_config(16);
+      refresh_legs();
+      small_opening();
+      settle_and_check("configured after one-cycle reset");
+      leg_out_mode = READY_OFF;
+      repeat (300)
+        small_update();
+      steps(1500);
+      reset_block(3, 1'b1);
+      leg_queue.delete();
+      strat_queue.delete();
+      wait_clear_done();
+      outputs_ready();
+      small_config(16);
+      refresh_legs();
+      small_opening();
+      repeat (200)
+        small_update();
+      settle_and_check("traffic after stalled reset");
+      check_bests("reset end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: configuration and status
+    //--------------------------------------------------------------------------
+
+    static task automatic test_config_status();
+      logic [31:0] evaluations;
+      logic [159:0] packet;
+      int          x;
+      int          old_start;
+      int          members [$];
+      fanout_word_t word;
+      int          stream_ids [12];
+      longint      stream_bid [12];
+      longint      leg_wait;
+      longint      status_wait;
+      longint      response_edge;
+      longint      leg_count;
+      int          id;
+
+      // Reset values
+      for (int leg = 0; leg < NUM_LEGS; leg++)
+        void'(send_status(STS_LEG_TABLE, leg, 1'b1));
+      void'(send_status(4'h5, 3, 1'b1));
+      void'(send_status(4'hf, 2047, 1'b1));
+      check_bests("reset values");
+      quiesce();
+      require(counters_a[0] == 0 && counters_b[0] == 0, "counters not zero after reset");
+
+      // Dropped packets on both links
+      packet = leg_packet(3, make_book(1, 1, 2, 1));
+      packet[159:156] = 4'h0;
+      leg_queue.push_back(packet);
+      packet[159:156] = PKT_IMPLIED_IN;
+      leg_queue.push_back(packet);
+      packet[159:156] = 4'hf;
+      leg_queue.push_back(packet);
+      send_config(4'h3, 5, 64'h1234);
+      send_config(4'hf, 5, 64'h1234);
+      send_config(CFG_DEFINITION, strategy_id(6, 1), 64'h0001_0000_2100);
+      send_config(CFG_DEFINITION, strategy_id(7, 255), 64'h0001_0000_2100);
+      packet = strat_packet(strategy_id(1, 1), make_book(1, 1, 2, 1));
+      packet[159:156] = PKT_CONFIG;
+      strat_queue.push_back(packet);
+      strat_queue.push_back(strat_packet(strategy_id(6, 0), make_book(1, 1, 2, 1)));
+      strat_queue.push_back(strat_packet(strategy_id(7, 200), make_book(1, 1, 2, 1)));
+      quiesce();
+      require(counters_a[3] == 10, $sformatf("%0d packets counted as dropped, 10 sent", counters_a[3]));
+
+      // Lists of about 25 on legs 0-15, no strategy books yet
+      set_fair(2000, 30);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int index = 0; index < 32; index++)
+          define(strategy_id(lane, index), (index + lane) % 16, (index + lane + 1 + index / 16) % 16,
+                 1 + (index % 4 == 1), 1, 50);
+      write_lists(0);
+      for (int leg = 0; leg < NUM_LEGS; leg++)
+        void'(send_status(STS_LEG_TABLE, leg, 1'b1));
+      for (int leg = 0; leg < 16; leg++)
+        send_leg(leg, quoted_book(fair[leg], 1));
+      settle_and_check("configured");
+
+      // Exact evaluation counts: a walk is its list, a strategy update is one
+      evaluations = counters_b[0];
+      send_leg(4, quoted_book(fair[4], 2));
+      settle_and_check("walk count");
+      require(counters_b[0] - evaluations == list_length(4),
+              $sformatf("walk of leg 4 evaluated %0d, list holds %0d", counters_b[0] - evaluations, list_length(4)));
+      evaluations = counters_b[0];
+      send_strat(strategy_id(2, 5), make_book(0, 0, 0, 0));
+      settle_and_check("strategy evaluation count");
+      require(counters_b[0] - evaluations == 1,
+              $sformatf("strategy update evaluated %0d strategies", counters_b[0] - evaluations));
+
+      // DR-14: leg 7 is walked, its list is rewritten to free words with holes and
+      // switched, the old words get an unrelated list, and leg 7 is walked again
+      x         = 7;
+      old_start = int'(leg_table_next[x][9:0]);
+      evaluations = counters_b[0];
+      send_leg(x, quoted_book(fair[x], 2));
+      members.delete();
+      for (int i = MODEL_IDS - 1; i >= 0; i--)
+        if (listed[i] && (int'(planned[i].leg_a) == x || int'(planned[i].leg_b) == x))
+          members.push_back(i);
+      begin
+        int address;
+        int slot;
+        address = fanout_next;
+        word    = '0;
+        slot    = 0;
+        for (int m = 0; m < members.size(); m++) begin
+          word.entry[slot + 1].valid = 1'b1;
+          word.entry[slot + 1].lane  = 3'(members[m] >> 8);
+          word.entry[slot + 1].index = 8'(members[m] & 255);
+          slot += 2;
+          if (slot >= 4 || m == members.size() - 1) begin
+            word.last = (m == members.size() - 1);
+            send_config(CFG_FANOUT, address, word);
+            address++;
+            word = '0;
+            slot = 0;
+          end
+        end
+        write_leg_table(x, {1'b1, 10'(fanout_next)});
+        fanout_next = address;
+      end
+      word = '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        word.entry[k].valid = 1'b1;
+        word.entry[k].lane  = 3'(k);
+        word.entry[k].index = 8'(31 - k);
+      end
+      word.last = 1'b1;
+      send_config(CFG_FANOUT, old_start, word);
+      send_leg(x, quoted_book(fair[x], 1));
+      void'(send_status(STS_LEG_TABLE, x, 1'b0));
+      settle_and_check("DR-14 list switched during a walk");
+      require(counters_b[0] - evaluations == 2 * members.size(),
+              $sformatf("DR-14: two walks of leg 7 evaluated %0d, expected %0d",
+                        counters_b[0] - evaluations, 2 * members.size()));
+
+      // DR-9: strategy updates as fast as accepted, each improving the implied
+      // bid of one leg and the implied offer of another; then a leg update and a
+      // status request on leg_in must get through
+      for (int leg = 0; leg < 16; leg++)
+        send_leg(leg, quoted_book(fair[leg], 1));
+      for (int k = 0; k < 12; k++) begin
+        stream_ids[k] = strategy_id(k % MODEL_LANES, 16 + k);
+        stream_bid[k] = spread_value(stream_ids[k]) - 30;
+      end
+      settle_and_check("DR-9 opening");
+      for (int n = 0; n < 600; n++) begin
+        id = n % 12;
+        stream_bid[id] += 1;
+        send_strat(stream_ids[id], make_book(stream_bid[id], 10, stream_bid[id] + 60, 10));
+      end
+      while (strat_queue.size() > 450)
+        step();
+      leg_count = leg_accepts;
+      send_leg(9, quoted_book(fair[9], 2));
+      void'(send_status(STS_COUNTERS_A, 0, 1'b0));
+      wait_leg_accepts(leg_count + 1, 2000);
+      leg_wait = last_leg_wait;
+      wait_leg_accepts(leg_count + 2, 2000);
+      status_wait   = last_leg_wait;
+      response_edge = last_response_edge;
+      while (last_response_edge == response_edge) begin
+        step();
+        if (edge_now - last_leg_accept_edge > 2000)
+          fail("DR-9: no status response");
+      end
+      $display("DR-9: leg update waited %0d cycles, status request %0d, response %0d cycles after acceptance, %0d strategy updates behind",
+               leg_wait, status_wait, last_response_edge - last_leg_accept_edge, strat_queue.size());
+      require(strat_queue.size() > 0, "DR-9: the strategy stream ended before the leg packets got through");
+      require(leg_wait <= 400 && status_wait <= 400, "DR-9: leg_in packet waited more than 400 cycles");
+      require(last_response_edge - last_leg_accept_edge <= 400, "DR-9: status response took more than 400 cycles");
+      settle_and_check("DR-9 end");
+      $display("config_status: longest wait for a status response %0d cycles", status_wait_max);
+      check_bests("configuration end");
+    endtask
+
+    static task automatic wait_leg_accepts(longint target, int limit);
+      int waited;
+      waited = 0;
+      while (leg_accepts < target) begin
+        step();
+        waited++;
+        if (waited > limit)
+          fail("leg_in packet not accepted in time");
+      end
+    endtask
+
+    static function automatic int list_length(int leg);
+      int count;
+      count = 0;
+      for (int id = 0; id < MODEL_IDS; id++)
+        if (listed[id] && (int'(planned[id].leg_a) == leg || int'(planned[id].leg_b) == leg))
+          count++;
+      return count;
+    endfunction
+
+    //--------------------------------------------------------------------------
+    // Test: limits
+    //--------------------------------------------------------------------------
+
+    static function automatic longint extreme_price();
+      case (random_range(0, 9))
+        0: return BOTTOM;
+        1: return BOTTOM + random_range(1, 3);
+        2: return TOP;
+        3: return TOP - random_range(1, 3);
+        4: return longint'(random_range(-3, 3));
+        5: return TOP / 4 + random_range(-2, 2);
+        6: return BOTTOM / 3 + random_range(-2, 2);
+        default: return longint'($signed(random32()));
+      endcase
+    endfunction
+
+    static function automatic longint extreme_qty();
+      case (random_range(0, 5))
+        0: return 0;
+        1: return random_range(1, 4);
+        2: return 4194303;
+        3: return 4194303 - random_range(0, 3);
+        default: return random_range(1, 5000);
+      endcase
+    endfunction
+
+    static function automatic book_t extreme_book();
+      return make_book(extreme_price(), extreme_qty(), extreme_price(), extreme_qty());
+    endfunction
+
+    static task automatic test_limits();
+      int ids [$];
+      int id;
+
+      // Ratios 4 and 3 on legs 0-7, caps from 0 up, one disabled strategy
+      define(strategy_id(0, 0), 0, 1, 4, 3, 4194303);
+      define(strategy_id(1, 0), 1, 2, 3, 4, 1000);
+      define(strategy_id(2, 0), 2, 3, 4, 1, 4194303);
+      define(strategy_id(3, 0), 3, 0, 1, 4, 7);
+      define(strategy_id(4, 0), 4, 5, 4, 4, 0);
+      define(strategy_id(5, 0), 5, 6, 3, 3, 100, 1'b0);
+      define(strategy_id(5, 1), 6, 7, 2, 3, 1, 1'b1, 3);
+      define(strategy_id(0, 1), 7, 4, 1, 1, 4194303, 1'b1, 2);
+
+      // A long list: leg 40 in 120 strategies over all lanes
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int k = 0; k < 20; k++)
+          define(strategy_id(lane, 50 + k), (k % 2) ? 40 : 41 + k, (k % 2) ? 41 + k : 40,
+                 1 + k % 4, 1 + (k / 4) % 4, 10 + k);
+      write_lists(0);
+      for (int id2 = 0; id2 < MODEL_IDS; id2++)
+        if (listed[id2])
+          ids.push_back(id2);
+
+      // Range ends: 4 * 536870911 + 3 is the top price, one tick more is out of range
+      send_leg(2, make_book(536870911, 40, 536870912, 40));
+      send_leg(3, make_book(-3, 40, -3, 40));
+      settle_and_check("limits range top");
+      send_leg(3, make_book(-4, 40, -4, 40));
+      settle_and_check("limits range top plus one");
+      send_leg(0, make_book(TOP, 4194303, BOTTOM, 4194303));
+      send_leg(1, make_book(BOTTOM, 4194303, TOP, 4194303));
+      send_strat(strategy_id(0, 0), make_book(TOP, 4194303, BOTTOM, 4194303));
+      settle_and_check("limits overflow");
+      send_leg(1, make_book(1, 300, 2, 300));
+      send_strat(strategy_id(0, 0), make_book(BOTTOM + 3, 2, TOP - 6, 3));
+      settle_and_check("limits rounding near the ends");
+      send_leg(2, make_book(12345, 0, -999, 0));
+      send_leg(3, make_book(1000, 4194303, 1001, 4194303));
+      send_strat(strategy_id(2, 0), make_book(-7, 4194303, 9, 4194303));
+      settle_and_check("limits saturation");
+      send_leg(4, make_book(100, 3, 101, 3));
+      send_leg(5, make_book(10, 3, 11, 3));
+      send_strat(strategy_id(4, 0), make_book(89, 5, 91, 5));
+      send_strat(strategy_id(5, 0), make_book(1, 5, 3, 5));
+      settle_and_check("limits quantity floor and cap zero");
+
+      // Long list walk
+      for (int x = 40; x < 61; x++)
+        send_leg(x, make_book(1000 + x, 500, 1003 + x, 500));
+      for (int k = 0; k < 20; k++)
+        send_strat(strategy_id(k % 6, 50 + k), make_book(-50 + k, 20, 60 + k, 20));
+      settle_and_check("long list");
+      send_leg(40, make_book(1100, 400, 1102, 300));
+      settle_and_check("long list walk");
+
+      // Random extreme books on everything
+      for (int round = 0; round < 6; round++) begin
+        repeat (60) begin
+          if (chance(50))
+            send_leg(random_range(0, 7), extreme_book());
+          else if (chance(30))
+            send_leg(40 + random_range(0, 20), extreme_book());
+          else begin
+            id = ids[random_range(0, ids.size() - 1)];
+            send_strat(id, extreme_book());
+          end
+        end
+        settle_and_check($sformatf("limits round %0d", round));
+      end
+      check_bests("limits end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: random traffic and reconfiguration
+    //--------------------------------------------------------------------------
+
+    static task automatic test_random();
+      int    count;
+      int    id;
+      int    leg_a;
+      int    leg_b;
+      int    ids [$];
+      strat_def_t def;
+      int    base;
+
+      set_fair(1500, 20);
+      count = 72;
+      for (int n = 0; n < count; n++) begin
+        do
+          id = strategy_id(random_range(0, 5), random_range(0, 255));
+        while (listed[id]);
+        leg_a = random_range(0, 11);
+        do
+          leg_b = random_range(0, 11);
+        while (leg_b == leg_a);
+        define(id, leg_a, leg_b, random_range(1, 4), random_range(1, 4), random_range(0, 60), chance(85),
+               random_range(0, 3));
+        has_book[id] = chance(50);
+        ids.push_back(id);
+      end
+      write_lists(0);
+      base = 512;
+      for (int x = 0; x < 12; x++)
+        send_leg(x, quoted_book(fair[x], random_range(1, 3)));
+      settle_and_check("random opening");
+
+      for (int round = 0; round < 8; round++) begin
+        leg_gap_max       = random_range(0, 3);
+        strat_gap_max     = random_range(0, 3);
+        leg_out_mode      = READY_RANDOM;
+        strat_out_mode    = READY_RANDOM;
+        leg_out_percent   = random_range(30, 100);
+        strat_out_percent = random_range(30, 100);
+        repeat (150) begin
+          if (chance(55)) begin
+            leg_a = random_range(0, 11);
+            send_leg(leg_a, make_book(fair[leg_a] - random_range(-1, 4), random_range(0, 80),
+                                      fair[leg_a] + random_range(-1, 4), random_range(0, 80)));
+            if (chance(10))
+              send_leg(leg_a, make_book(fair[leg_a] - random_range(-1, 4), random_range(0, 80),
+                                        fair[leg_a] + random_range(-1, 4), random_range(0, 80)));
+          end else begin
+            id = ids[random_range(0, ids.size() - 1)];
+            send_strat(id, make_book(spread_value(id) - random_range(-2, 8), random_range(0, 30),
+                                     spread_value(id) + random_range(-2, 8), random_range(0, 30)));
+          end
+        end
+        wait_links_empty();
+        leg_gap_max   = 0;
+        strat_gap_max = 0;
+        settle_and_check($sformatf("random round %0d", round));
+        if (round % 3 == 2)
+          check_bests($sformatf("random round %0d", round));
+
+        // New enables, ratios and caps, legs kept; lists moved every other round
+        for (int k = 0; k < 10; k++) begin
+          id  = ids[random_range(0, ids.size() - 1)];
+          def = planned[id];
+          define(id, def.leg_a, def.leg_b, random_range(1, 4), random_range(1, 4), random_range(0, 60),
+                 chance(80), random_range(0, 3));
+        end
+        if (round % 2 == 0) begin
+          write_lists(base);
+          base = 512 - base;
+        end
+        refresh_legs();
+        settle_and_check($sformatf("random reconfiguration %0d", round));
+      end
+    endtask
+
+  endclass
+
+  //----------------------------------------------------------------------------
+  // Watchdog and per-cycle service
+  //----------------------------------------------------------------------------
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit && !failed)
+      bench::fail("watchdog: run did not finish");
+  end
+
+  always @(negedge clk_core) begin
+    edge_now = cycle + 1;
+    bench::drive_reset();
+    rst_n            = rst_n_drive;
+    #(period_ns / 16.0);
+    leg_ready_seen   = leg_in_ready;
+    strat_ready_seen = strat_in_ready;
+    bench::check_reset_window();
+    bench::service_outputs();
+    leg_out_ready    = leg_out_ready_drive;
+    strat_out_ready  = strat_out_ready_drive;
+    bench::service_inputs();
+    leg_in_valid     = leg_in_valid_drive;
+    leg_in_data      = leg_in_data_drive;
+    strat_in_valid   = strat_in_valid_drive;
+    strat_in_data    = strat_in_data_drive;
+    #(period_ns / 8.0);
+    if (leg_in_ready !== leg_ready_seen || strat_in_ready !== strat_ready_seen)
+      bench::fail("an input ready changed between clock edges");
+    -> serviced;
+  end
+
+  //----------------------------------------------------------------------------
+  // Main
+  //----------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) | 32'd1;
+    bench::clear_state();
+    bench::outputs_ready();
+    bench::power_on_reset();
+
+    case (test_name)
+      "workload":      bench::test_workload();
+      "latency_leg":   bench::test_latency_leg();
+      "latency_strat": bench::test_latency_strat();
+      "generations":   bench::test_generations();
+      "rescan":        bench::test_rescan();
+      "hazards":       bench::test_hazards();
+      "capacity":      bench::test_capacity();
+      "backpressure":  bench::test_backpressure();
+      "reset":         bench::test_reset();
+      "config_status": bench::test_config_status();
+      "limits":        bench::test_limits();
+      "random":        bench::test_random();
+      default:         bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!failed) begin
+      $display("run %s: %0d cycles, %0d leg and %0d strategy packets, %0d implied-in and %0d implied-out quotes",
+               test_name, cycle, leg_accepts, strat_accepts, in_slots, out_slots);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
