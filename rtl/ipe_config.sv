@@ -36,6 +36,8 @@ module ipe_config
   output logic [N_LANES-1:0]         def_write_valid,
   output def_write_t                 def_write,
 
+  output logic                       status_read_valid,
+  input  logic                       status_read_ready,
   output logic [LEG_W-1:0]           status_leg,
   input  implied_level_t             status_bid,
   input  implied_level_t             status_offer,
@@ -233,13 +235,18 @@ module ipe_config
   //----------------------------------------------------------------------------
 
   logic [127:0]  status_data;
+  logic          status_free;
 
   always_comb begin
     status_leg   = status_address[LEG_W-1:0];
     // A request waits while a leg link event is still on its way to the
     // counters, so that the response includes every earlier packet.
-    status_taken = status_valid && (!response_valid || response_ready)
+    status_free  = status_valid && (!response_valid || response_ready)
                 && !leg_update_seen && !config_write_seen && dropped_seen == '0;
+
+    // A best-level read borrows the table ports of u_leg_best for one cycle
+    status_read_valid = status_free && (status_item == STS_BEST_BID || status_item == STS_BEST_OFFER);
+    status_taken      = status_free && (status_read_ready || !status_read_valid);
 
     case (status_item)
       STS_COUNTERS_A: status_data = {dropped, config_writes, strat_updates, leg_updates};

@@ -177,6 +177,7 @@ module ipe_lane
   logic                full_write;
   logic                merge_read;
   logic                merge_write;
+  logic                early_access;
   logic                arrival_full;
   logic [LEG_W-1:0]    arrival_leg;
   leg_view_t           arrival_view;
@@ -204,7 +205,7 @@ module ipe_lane
       arrival_leg  <= broadcast.leg;
       arrival_view <= {broadcast.record.implied, broadcast.record.real_book};
     end
-    if (merge_read) begin
+    if (merge_read || (early_access && !arrival_full)) begin
       merge_leg  <= arrival_leg;
       merge_half <= arrival_view.implied;
     end
@@ -228,26 +229,11 @@ module ipe_lane
       quote_return     <= quote_credit;
       candidate_return <= {candidate_return[1:0], candidate_credit};
       arrival        <= broadcast_valid;
-      full_write       <= arrival && arrival_full && !clearing;
-      merge_read       <= arrival && !arrival_full && !clearing;
-      merge_write      <= merge_read;
+      full_write       <= arrival && arrival_full && !clearing && !early_access;
+      merge_read       <= arrival && !arrival_full && !clearing && !early_access;
+      merge_write      <= merge_read || (early_access && !arrival_full);
     end
   end
-
-  //----------------------------------------------------------------------------
-  // Leg-copy schedule of broadcasts
-  //----------------------------------------------------------------------------
-
-  // A broadcast takes the leg port in the cycle after it arrives (full write
-  // or merge read) and a merge also the cycle after. Nothing issues that
-  // would need the port then, so a read for a later dispatch entry always
-  // finds the record written.
-  logic  port_busy_now;
-  logic  port_busy_next;
-
-  // Port use now and in the next cycle
-  assign port_busy_now  = full_write || merge_read || merge_write;
-  assign port_busy_next = arrival || merge_read;
 
   //----------------------------------------------------------------------------
   // Dispatch queue
@@ -400,6 +386,30 @@ module ipe_lane
   logic [CREDIT_W-1:0] candidate_free;
 
   //----------------------------------------------------------------------------
+  // Leg-copy schedule of broadcasts
+  //----------------------------------------------------------------------------
+
+  // A broadcast takes the leg port in its arrival cycle if no read needs the
+  // port then, else in the cycle after (full write or merge read). A merge
+  // also takes the cycle after its read. Nothing issues that would need the
+  // port in those cycles, so a read for a later dispatch entry always finds
+  // the record written.
+  logic  whole_write;
+  logic  half_read;
+  logic  port_busy_now;
+  logic  port_busy_next;
+
+  // Port use now and in the next cycle
+  always_comb begin
+    early_access   = arrival && !clearing && !p1_valid && !(p2_valid && p2_wait)
+                  && !full_write && !merge_read && !merge_write;
+    whole_write    = full_write || (early_access && arrival_full);
+    half_read      = merge_read || (early_access && !arrival_full);
+    port_busy_now  = whole_write || half_read || merge_write;
+    port_busy_next = (arrival && !early_access) || half_read;
+  end
+
+  //----------------------------------------------------------------------------
   // Walk register
   //----------------------------------------------------------------------------
 
@@ -505,7 +515,8 @@ module ipe_lane
 
   // A strategy update reads its second leg in P2, as soon as the port is
   // free. Nothing issues until that read is done, and a miss not until the
-  // leg is in the walk register.
+  // leg is in the walk register. Returned quote credits count in the cycle
+  // they arrive, which shortens their hold by a cycle.
   always_comb begin
     hit          = !head.strat_update && walk_next_valid && walk_next_leg == head.walk_leg;
     front_busy   = (p1_valid && p1_update) || (p2_valid && p2_update && !p2_tail);
@@ -514,7 +525,7 @@ module ipe_lane
                 || (p2_valid && p2_update && p2_index == head.index)
                 || (s1_valid && s1_update && s1_index == head.index)
                 || (s2_valid && s2_update && s2_index == head.index);
-    credits_ok   = quote_free >= CREDIT_W'(2)
+    credits_ok   = quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2)
                 && candidate_free >= (head.strat_update ? CREDIT_W'(4) : CREDIT_W'(2));
     issue_ready  = head_valid && !clearing && !def_valid && !front_busy && !interlock
                 && !port_busy_next && credits_ok && (head.strat_update || hit || !miss_blocked);
@@ -610,17 +621,17 @@ module ipe_lane
     leg_we              = 1'b0;
     leg_addr            = first_leg;
     leg_wdata           = '0;
-    leg_wdata.implied   = (arrival_view.implied & {$bits(implied_book_t){full_write}})
+    leg_wdata.implied   = (arrival_view.implied & {$bits(implied_book_t){whole_write}})
                         | (merge_half & {$bits(implied_book_t){merge_write}});
-    leg_wdata.real_book = (arrival_view.real_book & {$bits(book_t){full_write}})
+    leg_wdata.real_book = (arrival_view.real_book & {$bits(book_t){whole_write}})
                         | (leg_rdata.real_book & {$bits(book_t){merge_write}});
     if (clearing) begin
       leg_we   = 1'b1;
       leg_addr = clear_addr[LEG_W-1:0];
-    end else if (full_write) begin
+    end else if (whole_write) begin
       leg_we   = 1'b1;
       leg_addr = arrival_leg;
-    end else if (merge_read) begin
+    end else if (half_read) begin
       leg_addr = arrival_leg;
     end else if (merge_write) begin
       leg_we   = 1'b1;

@@ -157,6 +157,8 @@ module ipe_top
   logic                       fanout_write_valid;
   logic [FANOUT_AW-1:0]       fanout_write_address;
   fanout_word_t               fanout_write_data;
+  logic                       status_read_valid;
+  logic                       status_read_ready;
   logic [LEG_W-1:0]           status_leg;
   implied_level_t             status_bid;
   implied_level_t             status_offer;
@@ -168,8 +170,10 @@ module ipe_top
   logic [NUM_LEGS-1:0]        rescan_pending_set;
   logic                       implied_broadcast_valid;
   logic [LEG_W-1:0]           implied_broadcast_leg;
+  logic [1:0]                 implied_broadcast_sides;
   implied_book_t              implied_broadcast_half;
   logic                       implied_broadcast_ready;
+  logic                       implied_read_valid;
   logic [LEG_W-1:0]           implied_read_leg;
   implied_book_t              implied_read_half;
   logic [1:0]                 in_quote_valid;
@@ -284,6 +288,8 @@ module ipe_top
     .fanout_write_data     (fanout_write_data),
     .def_write_valid       (def_write_valid),
     .def_write             (def_write),
+    .status_read_valid     (status_read_valid),
+    .status_read_ready     (status_read_ready),
     .status_leg            (status_leg),
     .status_bid            (status_bid),
     .status_offer          (status_offer),
@@ -326,8 +332,10 @@ module ipe_top
     .rescan_pending_set      (rescan_pending_set),
     .implied_broadcast_valid (implied_broadcast_valid),
     .implied_broadcast_leg   (implied_broadcast_leg),
+    .implied_broadcast_sides (implied_broadcast_sides),
     .implied_broadcast_half  (implied_broadcast_half),
     .implied_broadcast_ready (implied_broadcast_ready),
+    .implied_read_valid      (implied_read_valid),
     .implied_read_leg        (implied_read_leg),
     .implied_read_half       (implied_read_half),
     .dispatch_valid          (dispatch_valid),
@@ -355,13 +363,17 @@ module ipe_top
     .rescan_pending_set      (rescan_pending_set),
     .implied_broadcast_valid (implied_broadcast_valid),
     .implied_broadcast_leg   (implied_broadcast_leg),
+    .implied_broadcast_sides (implied_broadcast_sides),
     .implied_broadcast_half  (implied_broadcast_half),
     .implied_broadcast_ready (implied_broadcast_ready),
+    .implied_read_valid      (implied_read_valid),
     .implied_read_leg        (implied_read_leg),
     .implied_read_half       (implied_read_half),
     .in_quote_valid          (in_quote_valid),
     .in_quote                (in_quote),
     .in_quote_ready          (in_quote_ready),
+    .status_read_valid       (status_read_valid),
+    .status_read_ready       (status_read_ready),
     .status_leg              (status_leg),
     .status_bid              (status_bid),
     .status_offer            (status_offer),

@@ -31,8 +31,10 @@ module ipe_walker
   input  logic [NUM_LEGS-1:0]              rescan_pending_set,
   input  logic                             implied_broadcast_valid,
   input  logic [LEG_W-1:0]                 implied_broadcast_leg,
+  input  logic [1:0]                       implied_broadcast_sides,
   input  implied_book_t                    implied_broadcast_half,
   output logic                             implied_broadcast_ready,
+  output logic                             implied_read_valid,
   output logic [LEG_W-1:0]                 implied_read_leg,
   input  implied_book_t                    implied_read_half,
 
@@ -202,6 +204,7 @@ module ipe_walker
     implied_broadcast_ready = bus_free && !update_go;
     implied_take            = implied_broadcast_valid && implied_broadcast_ready;
     update_taken            = update_go;
+    implied_read_valid      = update_go;
     implied_read_leg        = update_leg;
 
     update_entry = leg_table[update_leg];
@@ -260,10 +263,17 @@ module ipe_walker
   broadcast_t  broadcast_next;
 
   always_comb begin
+    broadcast_next = '0;
     if (update_go) begin
-      broadcast_next = {1'b1, update_leg, 6'd0, implied_read_half, update_book};
+      broadcast_next.sides            = 2'b11;
+      broadcast_next.full             = 1'b1;
+      broadcast_next.leg              = update_leg;
+      broadcast_next.record.implied   = implied_read_half;
+      broadcast_next.record.real_book = update_book;
     end else begin
-      broadcast_next = {1'b0, implied_broadcast_leg, 6'd0, implied_broadcast_half, book_t'(0)};
+      broadcast_next.sides          = implied_broadcast_sides;
+      broadcast_next.leg            = implied_broadcast_leg;
+      broadcast_next.record.implied = implied_broadcast_half;
     end
   end
 

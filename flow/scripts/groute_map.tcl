@@ -10,8 +10,11 @@ file mkdir $build_dir/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# The map needs the congestion, not a clean route, so the router stops after
+# five passes of overflow repair.
 tee -file $build_dir/reports/groute.rpt \
-  [list global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion -verbose]
+  [list global_route -congestion_report_file $build_dir/reports/congestion.rpt \
+     -congestion_iterations 5 -allow_congestion -verbose]
 
 # ------------------------------------------------------------------------------
 # Congestion map

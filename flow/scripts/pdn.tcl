@@ -29,9 +29,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M7 carries the feed points on a 40 um pitch, so each net has a strap every
-# 5 um at the kit's widest M7 width, VDD at 2.5 um and VSS at 5 um from the
-# west edge of each 5 um step.
+# M7 straps of the kit's widest width repeat every 5 um for each net, VDD
+# centred 2.5 um and VSS 5 um east of the core's west edge. Every eighth strap
+# of a net holds its feed points, 40 um apart along the strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

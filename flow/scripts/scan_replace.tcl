@@ -69,6 +69,41 @@ foreach inst [$block getInsts] {
 }
 puts "scan_replace: $gates clock gates moved to scan_en"
 
+# Synthesis leaves some gates whose enable it reduced to a tie high. They pass
+# every edge, but OpenSTA passes none through them and leaves their registers
+# unclocked, so each is removed and its registers take its input clock.
+proc tied_high {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  if {$enable eq "NULL" || ![tied_high $enable]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  incr removed
+}
+puts "scan_replace: $removed clock gates with a tied-high enable removed"
+
 # Ties left with no load
 foreach inst [$block getInsts] {
   if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> level]} {
