@@ -38,7 +38,7 @@ SIGNOFF  := signoff run signoff/ipe.toml -j $(THREADS)
 FLOW_SDC  := $(addprefix flow/constraints/,ipe_flow.sdc ipe_common.sdc ipe_ports_core.sdc)
 
 .PHONY: all kit check-kit synth floorplan place groute-map image check-floorplan \
-        ci-flow early bench clean
+        ci-flow ci-early early bench xcheck ci ci-full clean
 
 all: place groute-map image
 
@@ -145,8 +145,27 @@ ci-flow: $(BUILD_DIR)/$(CI_STAGE).odb
 early: $(BUILD_DIR)/3_3_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_3_place.odb --out build/signoff-early
 
+# Mutants join once every run of the bench passes: a mutant draw needs a
+# clean bench to count as caught.
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+
+xcheck:
+	scripts/xcheck.sh --out build/xcheck
+
+ci-early: $(BUILD_DIR)/$(CI_STAGE).odb
+	$(SIGNOFF) --early $(BUILD_DIR)/$(CI_STAGE).odb --out build/signoff-early
+
+# Test command of the repository. The flow checks through global placement
+# (ci-flow, ci-early) are not part of it yet: on the present netlist they take
+# over an hour and check_setup still reports unconstrained scan pins.
+ci: check-kit xcheck bench
+
+# Flow checks for CI. Its global placement skips the timing and routability
+# passes (flow/scripts/global_place.tcl), so run it in a build folder of its
+# own, from a clean checkout.
+ci-full: export IPE_CI = 1
+ci-full: ci ci-flow ci-early
 
 clean:
 	rm -rf $(BUILD_DIR)

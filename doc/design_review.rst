@@ -102,7 +102,7 @@ listed below. Testbench runs are named as ``ipe_tb test=NAME``.
      - Five 12-bit entries (valid, lane, index) per word and a last-word flag.
        All 3,072 memberships then fit. The walker reads up to two words per
        cycle and dispatches one entry per lane per cycle.
-     - ``ipe_tb test=hazards`` (a list in one lane, all 1,536 strategies
+     - ``ipe_tb test=capacity`` (a list in one lane, all 1,536 strategies
        defined)
    * - DR-9
      - A steady stream of strategy updates that improve both legs keeps the
@@ -168,5 +168,11 @@ is min(⌊qA/rA⌋, ⌊qB/rB⌋), and the project writes its own simulation mode
 ``fakeram7_64x256``, because the kit ships only its Liberty and an empty
 Verilog stub.
 
-No run named in the table has been made yet. Their results are recorded with
-the runs, and later changes to the architecture are reviewed in the same way.
+The testbench runs in the table pass, except ``ipe_tb test=workload``, whose
+update interval of 8.92 cycles misses the 8.0 limit (run R06 in the run table).
+The scan shift and capture simulations of DR-10, the IR analysis of DR-12 and
+the global-route congestion map of DR-11 on the present netlist have not been
+run yet. For DR-13 the first synthesis counts lie far above the planned size
+(runs R01 and R02), so the finding stands as a miss of the planned size, not
+only of the ceiling. Later changes to the architecture are reviewed in the same
+way.

@@ -922,9 +922,12 @@ below.
      - Sustained leg and strategy updates as fast as the block takes them,
        with lists balanced over the lanes. Measures the update interval, the
        fan-out, c and k, and gives the activity for power analysis.
-   * - ``ipe_tb test=latency``
-     - Single leg updates and strategy updates into an idle block with both
-       egress links ready. Measures the idle latency of both paths.
+   * - ``ipe_tb test=latency_leg``
+     - Single leg updates into an idle block with both egress links ready.
+       Measures the idle latency of the implied-out path.
+   * - ``ipe_tb test=latency_strat``
+     - Single strategy updates into an idle block with both egress links
+       ready. Measures the idle latency of the implied-in path.
    * - ``ipe_tb test=generations``
      - Second-generation prices, the origin skip, the absence of generation 3,
        and the best of all combinations reached in either order.
@@ -933,9 +936,10 @@ below.
        candidate arriving during the rescan.
    * - ``ipe_tb test=hazards``
      - Back-to-back updates of one leg and of one strategy, leg and strategy
-       updates at one edge, candidates for one leg from several lanes in one
-       cycle, a list held wholly in one lane, and all 1,536 strategies
-       defined.
+       updates at one edge, and candidates for one leg from several lanes in
+       one cycle.
+   * - ``ipe_tb test=capacity``
+     - A list held wholly in one lane, and all 1,536 strategies defined.
    * - ``ipe_tb test=backpressure``
      - Each egress held not ready, at random and for long stretches, with no
        quote lost and implied-out quotes conflated.
@@ -950,6 +954,9 @@ below.
    * - ``ipe_tb test=limits``
      - Prices at both ends of the range, quantity saturation, the quantity cap,
        ratios of 4, and the rounding of negative prices.
+   * - ``ipe_tb test=random``
+     - Random configurations and traffic on both links with random egress
+       back-pressure, checked against the model at each quiet point.
 
 The testbench prints the figure lines below, whose limits are given in the
 sections named.

@@ -20,7 +20,6 @@ module ipe_leg_best
 
   output logic                 implied_broadcast_valid,
   output logic [LEG_W-1:0]     implied_broadcast_leg,
-  output logic [1:0]           implied_broadcast_sides,
   output implied_book_t        implied_broadcast_half,
   input  logic                 implied_broadcast_ready,
 
@@ -438,7 +437,6 @@ module ipe_leg_best
     end
 
     implied_broadcast_valid = sides != 2'b00;
-    implied_broadcast_sides = 2'b11;
     implied_broadcast_leg   = sides[0] ? slot_leg[0] : slot_leg[1];
   end
 

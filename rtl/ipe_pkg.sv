@@ -137,10 +137,7 @@ package ipe_pkg;
     book_t              strat_book;
   } dispatch_t;
 
-  // An implied broadcast carries only the sides marked in sides (bit 0 bid,
-  // bit 1 offer), and a full broadcast marks both.
   typedef struct packed {
-    logic [1:0]       sides;
     logic             full;
     logic [LEG_W-1:0] leg;
     leg_record_t      record;

@@ -170,7 +170,6 @@ module ipe_top
   logic [NUM_LEGS-1:0]        rescan_pending_set;
   logic                       implied_broadcast_valid;
   logic [LEG_W-1:0]           implied_broadcast_leg;
-  logic [1:0]                 implied_broadcast_sides;
   implied_book_t              implied_broadcast_half;
   logic                       implied_broadcast_ready;
   logic                       implied_read_valid;
@@ -332,7 +331,6 @@ module ipe_top
     .rescan_pending_set      (rescan_pending_set),
     .implied_broadcast_valid (implied_broadcast_valid),
     .implied_broadcast_leg   (implied_broadcast_leg),
-    .implied_broadcast_sides (implied_broadcast_sides),
     .implied_broadcast_half  (implied_broadcast_half),
     .implied_broadcast_ready (implied_broadcast_ready),
     .implied_read_valid      (implied_read_valid),
@@ -363,7 +361,6 @@ module ipe_top
     .rescan_pending_set      (rescan_pending_set),
     .implied_broadcast_valid (implied_broadcast_valid),
     .implied_broadcast_leg   (implied_broadcast_leg),
-    .implied_broadcast_sides (implied_broadcast_sides),
     .implied_broadcast_half  (implied_broadcast_half),
     .implied_broadcast_ready (implied_broadcast_ready),
     .implied_read_valid      (implied_read_valid),

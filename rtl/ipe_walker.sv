@@ -31,7 +31,6 @@ module ipe_walker
   input  logic [NUM_LEGS-1:0]              rescan_pending_set,
   input  logic                             implied_broadcast_valid,
   input  logic [LEG_W-1:0]                 implied_broadcast_leg,
-  input  logic [1:0]                       implied_broadcast_sides,
   input  implied_book_t                    implied_broadcast_half,
   output logic                             implied_broadcast_ready,
   output logic                             implied_read_valid,
@@ -265,13 +264,11 @@ module ipe_walker
   always_comb begin
     broadcast_next = '0;
     if (update_go) begin
-      broadcast_next.sides            = 2'b11;
       broadcast_next.full             = 1'b1;
       broadcast_next.leg              = update_leg;
       broadcast_next.record.implied   = implied_read_half;
       broadcast_next.record.real_book = update_book;
     end else begin
-      broadcast_next.sides          = implied_broadcast_sides;
       broadcast_next.leg            = implied_broadcast_leg;
       broadcast_next.record.implied = implied_broadcast_half;
     end

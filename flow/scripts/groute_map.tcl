@@ -20,9 +20,10 @@ tee -file $build_dir/reports/groute.rpt \
 # Congestion map
 # ------------------------------------------------------------------------------
 
-# Each pixel is the worst layer's usage over capacity in a square of gcells,
-# from blue (empty) through green and yellow to red (full). Overflow is white,
-# and gcells with no capacity on any layer (macros) are grey.
+# Each pixel is the usage over capacity of all signal layers together in a
+# square of gcells, from blue (empty) through green and yellow to red (full).
+# White marks a square where some layer overflows, and grey one with no
+# capacity at all.
 set block [ord::get_db_block]
 set grid  [$block getGCellGrid]
 set columns [llength [$grid getGridX]]
@@ -40,23 +41,26 @@ foreach layer [[$block getTech] getLayers] {
 set pixel 2
 set width  [expr {($columns + $pixel - 1) / $pixel}]
 set height [expr {($rows + $pixel - 1) / $pixel}]
-set worst [dict create]
+set usage    [dict create]
+set capacity [dict create]
+set overflow [dict create]
 set overflowed 0
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
-    set ratio -1.0
+    set key [list [expr {$column / $pixel}] [expr {$row / $pixel}]]
+    set over 0
     foreach layer $layers {
-      set capacity [$grid getCapacity $layer $column $row]
-      if {$capacity > 0} {
-        set ratio [expr {max($ratio, [$grid getUsage $layer $column $row] / double($capacity))}]
+      set available [$grid getCapacity $layer $column $row]
+      set used [$grid getUsage $layer $column $row]
+      dict incr capacity $key [expr {int($available)}]
+      dict incr usage $key [expr {int($used)}]
+      if {$used > $available} {
+        set over 1
       }
     }
-    if {$ratio > 1.0} {
-      incr overflowed
-    }
-    set key [list [expr {$column / $pixel}] [expr {$row / $pixel}]]
-    if {![dict exists $worst $key] || [dict get $worst $key] < $ratio} {
-      dict set worst $key $ratio
+    incr overflowed $over
+    if {$over} {
+      dict set overflow $key 1
     }
   }
 }
@@ -88,7 +92,16 @@ set scanlines ""
 for {set row [expr {$height - 1}]} {$row >= 0} {incr row -1} {
   append scanlines \x00
   for {set column 0} {$column < $width} {incr column} {
-    append scanlines [binary format c3 [colour [dict get $worst [list $column $row]]]]
+    set key [list $column $row]
+    set total [dict get $capacity $key]
+    if {[dict exists $overflow $key]} {
+      set ratio 2.0
+    } elseif {$total == 0} {
+      set ratio -1.0
+    } else {
+      set ratio [expr {[dict get $usage $key] / double($total)}]
+    }
+    append scanlines [binary format c3 [colour $ratio]]
   }
 }
 set stream [open $build_dir/ipe_congestion.png wb]
