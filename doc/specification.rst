@@ -276,9 +276,14 @@ nothing is written when it ends.
 
 A walk of leg X evaluates every strategy in the fan-out list of X, whether a
 leg update, the walk pending bit or the rescan pending bit started it. Every
-evaluation forms all four candidates and both implied-out sides. One walk
-therefore serves both pending bits of X, and both are cleared when a walk of X
-starts. The events of the block and their effects are listed below.
+evaluation prices both implied-out sides. A candidate depends on real books
+alone and not on the real book of the leg it is for, so an evaluation forms the
+two candidates of one leg only. A walk started by a leg update of X or by the
+walk pending bit forms the candidates of each strategy's other leg and clears
+the walk pending bit of X. A walk started by the rescan pending bit (a rescan)
+forms the candidates of X itself and clears both pending bits of X. A strategy
+update forms the candidates of both legs in two passes through the lane, one
+cycle apart. The events of the block and their effects are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -387,10 +392,13 @@ best's source and differ from it, or come from a source that has a candidate
 for the same leg and side forwarded and not yet answered by a credit. The last
 condition guards against a leg copy that has not yet received the broadcast of
 an earlier decision. ``u_leg_best`` re-checks each candidate against its own
-table, takes two candidates per cycle round robin over the lanes, and merges two
-candidates for one leg and side in one cycle in order. It returns a candidate's
-credit only after it has decided on it and sent the broadcast that the decision
-caused, if any.
+table, and decides one bid and one offer candidate per cycle, picked round
+robin over the lanes' queue heads. The table has one read port per side. A
+leg update's full broadcast, an implied broadcast and a status read each take
+both ports for one cycle, in which no candidate is decided, so every implied
+broadcast carries the current bid and offer of its leg. The table returns a
+candidate's credit only after it has decided on it and sent the broadcast that
+the decision caused, if any.
 
 The walker keeps one 64-bit pending vector for walks and one for rescans, so
 repeated requests for a leg merge and the feedback never stalls the lanes. The
@@ -708,9 +716,44 @@ Total                               44,300   49,300   54,300
 
 Of the six-lane estimate, about 15,000 cells are flip-flops. The locked cell
 limit of the level (100,000) is a ceiling at twice the planned size, because
-synthesis settings alone can move the count by half. The planned size is held
-by the first synthesis count and the choice of ``N_LANES``, and placed cells are
-reported against 50,000.
+synthesis settings alone can move the count by half.
+
+8.1 Synthesis counts
+--------------------
+
+The first synthesis at six lanes (run R01) gave 459,133 cells, of which 55,476
+were flip-flops. The units were then reduced without a change of function (the
+lane computes the candidates of one leg per evaluation, the implied-in table
+has one read port per side, and the strategy egress selects from queue heads
+only). The counts below are the flow's mapped netlist at six lanes (run R04)
+and generic Yosys cells of each unit synthesized alone, after the reduction for
+the lane, the table and the strategy egress, and as in run R01 for the others.
+
+================  ================  ================  ===========
+Unit              Module            Cells, generic    Flip-flops
+================  ================  ================  ===========
+Evaluation lane   ``ipe_lane``      27,696 each       3,766 each
+Implied-in table  ``ipe_leg_best``  40,143            13,399
+Strategy egress   ``ipe_strat_tx``  13,257            3,429
+Fan-out walker    ``ipe_walker``    9,564             1,481
+Configuration     ``ipe_config``    4,222             1,222
+Leg egress        ``ipe_leg_tx``    2,228             587
+Block, mapped     ``ipe_top``       266,479           about 45,000
+================  ================  ================  ===========
+
+The block is about five times the planned size, and its 245,594 logic cells lie
+above the 150,000 that the locked limit allows a synthesized netlist. The plan's
+unit estimates do not hold for one evaluation per lane per cycle. An evaluation
+needs six 36-bit ratio-weighted sums, eight quantity divisions by the leg
+ratios (division by 3 included), two candidate divisions, about twelve wide
+compares and the forwarding of every in-flight write, which is about 12,000
+cells per lane before control. The implied-in table holds 9,200 flip-flops in
+any form, because every macro is taken.
+
+``N_LANES`` stays at 6, because the macro count of exactly 22 is met only at
+six lanes and a smaller count would not bring the cells near 50,000. The counts
+at 4 and 5 lanes have not been synthesized. The size is an open item of the
+level.
 
 
 9 Floorplan

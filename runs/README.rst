@@ -1,0 +1,35 @@
+.. ----------------------------------------------------------------------------
+.. README.rst
+.. Table of the runs of level ipe
+.. ----------------------------------------------------------------------------
+
+==========
+IPE Runs
+==========
+
+Every run that decided something has a record in this folder. The table below
+gives each run's stage and main figures. Slack is at SS in the func mode with
+ideal clocks and no extracted parasitics, since no run has reached the clock
+tree yet. Area is the synthesized area of cells and macros. Hold, overflow and
+DRC count stay empty until a run reaches the stage that measures them.
+
+=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
+Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC    Area (um2)
+=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
+R01    before 6153422    synthesis            459,133                                                      86,758
+R02    before 6153422    testbench
+R03    before 6153422    placement            265,052    -427.0    -1,134,140                              68,300
+R04    6d65165 (part)    synthesis            266,479                                                      68,546
+R05    6d65165           testbench
+R06    9c217cd           testbench
+=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
+
+The testbench runs are summarized below.
+
+=====  ==========  =====================  ==============  ========  ========
+Run    Runs pass   Update interval        Fan-out         c         k
+=====  ==========  =====================  ==============  ========  ========
+R02    10 of 12    11.40, then 9.26       33.30, 25.79    0.32      0.56
+R05    11 of 12    9.32                   25.86           0.32      0.49
+R06    11 of 12    8.92                   25.96           0.31      0.50
+=====  ==========  =====================  ==============  ========  ========
