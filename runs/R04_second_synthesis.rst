@@ -36,6 +36,19 @@ Synthesis time (s)       2,731        1,516
 Diagnosis: the block stays about five times the planned size after the
 reductions (specification section 8.1), because the arithmetic of one
 evaluation per lane per cycle and the 9,200 flip-flops of the implied-in table
-are fixed by the function. The size stays open in signoff/pending. This run's
-placement was started and had not finished when its figures were recorded, so
-its timing is not reported here.
+are fixed by the function. The size stays open in signoff/pending.
+
+The placement of this run failed. Timing-driven global placement finished after
+2,549 iterations, and the script then stopped, because global_place.tcl had
+been edited while OpenROAD was still reading it:
+
+.. code-block:: text
+
+   [INFO GPL-1013] Total timing-driven delta area: 4119.62 (+9.82%)
+   [INFO GPL-1014] Final placement area: 46442.39 (+10.66%)
+   Error: global_place.tcl, 17 invalid command name "ing"
+   elapsed 3253.76 s, peak 4216568 kB
+
+No database was saved, so no placed timing exists for this netlist. A flow
+script must not be edited while a run reads it. The repeat of this placement is
+the next run.

@@ -19,7 +19,7 @@ Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)     
 R01    before 6153422    synthesis            459,133                                                      86,758
 R02    before 6153422    testbench
 R03    before 6153422    placement            265,052    -427.0    -1,134,140                              68,300
-R04    6d65165 (part)    synthesis            266,479                                                      68,546
+R04    6d65165 (part)    global place failed  266,479                                                      68,546
 R05    6d65165           testbench
 R06    9c217cd           testbench
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
