@@ -7,9 +7,10 @@
 R04 Synthesis after the unit reductions
 =======================================
 
-The RTL with the reduced lane, implied-in table and strategy egress (commit
-6d65165 without its lane throughput changes) was synthesized by the flow with
-four threads (`make synth BUILD_DIR=build/lead THREADS=4`).
+The RTL with the reduced lane and an intermediate version of the implied-in
+table and the strategy egress (the tree between commits 6153422 and 6d65165)
+was synthesized by the flow with four threads
+(`make synth BUILD_DIR=build/lead THREADS=4`).
 
 .. code-block:: text
 
@@ -49,6 +50,5 @@ been edited while OpenROAD was still reading it:
    Error: global_place.tcl, 17 invalid command name "ing"
    elapsed 3253.76 s, peak 4216568 kB
 
-No database was saved, so no placed timing exists for this netlist. A flow
-script must not be edited while a run reads it. The repeat of this placement is
-the next run.
+No database was saved. A flow script must not be edited while a run reads it.
+Run R07 placed the same netlist again with the quick settings of CI.

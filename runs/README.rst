@@ -19,9 +19,10 @@ Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)     
 R01    before 6153422    synthesis            459,133                                                      86,758
 R02    before 6153422    testbench
 R03    before 6153422    placement            265,052    -427.0    -1,134,140                              68,300
-R04    6d65165 (part)    global place failed  266,479                                                      68,546
+R04    before 6d65165    global place failed  266,479                                                      68,546
 R05    6d65165           testbench
 R06    9c217cd           testbench
+R07    as R04            placement            266,479    -1,352.5  -7,437,748                              68,546
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.
