@@ -23,6 +23,7 @@ R04    before 6d65165    global place failed  266,479                           
 R05    6d65165           testbench
 R06    9c217cd           testbench
 R07    as R04            placement            266,479    -1,352.5  -7,437,748                              68,546
+R08    6d65165           global route         234,816    -284.1    -730,893       +10.0   174              64,380
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.

@@ -4,11 +4,11 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-The picture shows the placed block of run R03 (`make image`, scaled down with ImageMagick): lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
+The picture shows the placed block of run R08 (`make image`, scaled down with ImageMagick): lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement are in place; routing, GDS and the full `signoff` run have not been made. The testbench figures below come from commit 9c217cd (run R06), the synthesis figures from run R04 and the placement figures from run R03, whose RTL came before the reductions of the implied-in table and the egress. `runs/README.rst` lists every run.
+The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement are in place; routing, GDS and the full `signoff` run have not been made. The testbench figures below come from commit 9c217cd (run R06), and the synthesis and placement figures from run R08 (the RTL of commit 6d65165). `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -18,19 +18,20 @@ The block is **not signed off**. The RTL, the testbench, the constraints by mode
 | Changed share c, implied-in changes k | recorded | 0.31, 0.50 | R06 | recorded |
 | Testbench runs | 12 of 12 pass | 11 of 12 (workload rate) | R06 | open |
 | Control outputs known after reset (Icarus, four-state) | none unknown | none in 893 edges | R06, `make xcheck` | met |
-| Planned size | about 50,000 placed cells | 265,052 synthesized cells, 45,148 of them scan flops | R03 | open (about 5 times the plan) |
-| Synthesized logic cells (`size` bar, 1.5 x 100,000) | at most 150,000 | 245,594 | R04 | open |
-| Macros | 22 | 22 | R03 | met |
-| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -427.0 ps (TNS -1,134 ns) | R03 | open |
-| Starting utilization, outline | 52%, 4:1 | 52.60%, 751.68 x 187.92 um | R03, `make check-floorplan` | met |
-| Scan chains | 16, equal within one flop | 16 of 2,821 or 2,822 flops (45,148) | R03, `make check-floorplan` | met |
+| Planned size | about 50,000 placed cells | 234,816 synthesized cells, 43,229 of them scan flops | R08 | open (about 5 times the plan) |
+| Synthesized logic cells (`size` bar, 1.5 x 100,000) | at most 150,000 | 218,258 | R08 | open |
+| Macros | 22 | 22 | R08 | met |
+| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -284.1 ps (TNS -731 ns), hold +10.0 ps | R08 | open |
+| Global-route overflow | 0 | 174, all on M4 ([map](doc/images/ipe_congestion.png)) | R08 | open |
+| Starting utilization, outline | 52%, 4:1 | 52.07%, 734.40 x 183.60 um | R08, `make check-floorplan` | met |
+| Scan chains | 16, equal within one flop | 16 of 2,701 or 2,702 flops (43,229) | R08, `make check-floorplan` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | not run | | open |
 | SLVT share of cells | at most 28% | not measured | | open |
 | Static IR drop per rail | within 3% | not run | | open |
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
 
-The open items also stand in `signoff/pending`. The block is about five times the planned 50,000 cells: the plan's 5,000 cells per lane and 12,000 for the implied-in table do not hold for the function at one evaluation per lane per cycle (runs R01 to R04, specification section 8.1), and the placed timing misses by far more than 5% of the period. The global-route congestion map, the clock tree, routing, the GDS, the IR analysis, the scan shift simulation and the full `signoff` run have not been made.
+The open items also stand in `signoff/pending`. The block is about five times the planned 50,000 cells: the plan's 5,000 cells per lane and 12,000 for the implied-in table do not hold for the function at one evaluation per lane per cycle (runs R01 to R04, specification section 8.1), and the placed timing misses by far more than 5% of the period. The clock tree, detailed routing, the GDS, the IR analysis, the scan shift simulation and the full `signoff` run have not been made.
 
 ## Test command
 
@@ -38,7 +39,7 @@ The open items also stand in `signoff/pending`. The block is about five times th
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. It builds and checks the reduced kit, runs the Icarus reset check and runs `signoff run signoff/ipe.toml --only lock,design,bench` (about one minute in all). Mutants join once every testbench run passes. `make ci-full` adds the flow from synthesis through global placement and scan stitching with the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check, and `signoff run --early` on the placed database. It is not in CI yet: it takes over an hour at this size, and its constraint check still reports unconstrained scan-pin endpoints (run R03).
+`.ci/run` calls it on a clean checkout. It builds and checks the reduced kit, runs the Icarus reset check and runs `signoff run signoff/ipe.toml --only lock,design,bench` (about one minute in all). Mutants join once every testbench run passes. `make ci-full` adds the flow from synthesis through global placement and scan stitching with the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check, and `signoff run --early` on the placed database. Its checks passed on run R08, but it is not in CI yet, because synthesis, global placement and the mode checks take over an hour at this size.
 
 ## Tools
 
