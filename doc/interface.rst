@@ -217,9 +217,12 @@ written to unused words first and the leg table entry is then switched to it in
 one write, because a walk that ran between two writes to a live list would see
 half of the change.
 
-A definition write takes effect at the strategy's next evaluation and starts no
-evaluation by itself. A fan-out or leg table write takes effect at the next walk
-that starts after it.
+A definition write is applied and then evaluates its strategy once, as a
+strategy update with the stored real book would. To change the legs of a
+strategy, or to take it out of a list, the strategy is first disabled by a
+definition write with ``enable`` at 0 and its present legs, which withdraws its
+implied-out sides and everything it gave to those legs. A fan-out or leg table
+write takes effect at the next walk that starts after it.
 
 3.3 Status request
 ------------------
@@ -487,7 +490,10 @@ state (IPE Specification, section 2.9) is the same in both.
        queued at an egress need not have left.
    * - A configuration write against a list being walked
      - Cannot occur, because a configuration write waits for the block to be
-       idle. A walk uses the leg table entry that it read at its start.
+       idle, however long a stalled egress holds a walk. The words of a list
+       that a leg table write has replaced are therefore free as soon as that
+       write is applied, which is before the next packet on ``leg_in`` is
+       accepted, and a later configuration write may reuse them.
    * - A status request against traffic
      - Status requests are answered in their link order. A response reflects
        every packet accepted on ``leg_in`` before the request. Whether it

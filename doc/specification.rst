@@ -299,8 +299,11 @@ cycle apart. The events of the block and their effects are listed below.
    * - Change of a best
      - As in section 2.7.
    * - Definition write
-     - Takes effect at the next evaluation of the strategy. The write itself
-       evaluates nothing.
+     - Is written, and the strategy is then evaluated once in its lane as a
+       strategy update is, with its real book read from the strategy book. A
+       disabled strategy gives empty implied-out sides, so stored sides are
+       withdrawn, and empty candidates for both legs, which lower any best
+       that it is the source of.
    * - Fan-out or leg table write
      - Takes effect at the next walk that starts after it.
 
@@ -312,8 +315,9 @@ of the current candidates of all enabled strategies that contain the leg, and
 every stored implied-out side equals section 2.4 evaluated with those bests.
 This holds provided the list of each leg names all strategies that contain the
 leg, and each strategy whose inputs changed has been evaluated since. A
-definition written after traffic has started is seen only at the strategy's
-next evaluation. The testbench therefore configures the block before traffic.
+strategy must be disabled by a definition write before its legs change and
+before it leaves a list, because only the evaluation of the disabled strategy
+withdraws what it gave to its old legs.
 The last quote sent for each leg and side, and for each strategy and side,
 equals this state, and where no quote was sent the state is empty.
 

@@ -3,7 +3,7 @@
 # ORFS synthesis settings for ipe_top
 # ==============================================================================
 
-IPE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export IPE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # ------------------------------------------------------------------------------
 # Design and kit

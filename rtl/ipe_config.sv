@@ -43,7 +43,7 @@ module ipe_config
   input  implied_level_t             status_offer,
   output logic                       response_valid,
   output logic [DATA_W-1:0]          response_beat,
-  input  logic                       response_ready,
+  input  logic                       response_taken,
 
   input  logic                       leg_update_accepted,
   input  logic                       strat_update_accepted,
@@ -55,7 +55,9 @@ module ipe_config
   input  logic [1:0]                 quotes_sent
 );
 
-  localparam int COUNT_W = 32;
+  localparam int COUNT_W        = 32;
+  localparam int QUIET_CYCLES   = 5;
+  localparam int QUIET_CYCLES_W = 3;
 
   //----------------------------------------------------------------------------
   // Lane transport registers
@@ -81,29 +83,28 @@ module ipe_config
   // Block idle
   //----------------------------------------------------------------------------
 
-  logic        quiet;
-  logic [1:0]  quiet_cycles;
+  logic                      quiet;
+  logic [QUIET_CYCLES_W-1:0] quiet_cycles;
 
   always_comb begin
     quiet = walker_idle && leg_best_idle && strat_rx_empty && &lane_idle_seen
          && !fanout_write_valid && def_write_valid == '0;
   end
 
-  // The lane idle flags reach this point two edges after the lane state they
-  // describe, so a write waits for three quiet cycles in a row.
+  // A write waits at the head of leg_in until the block has been quiet for
+  // QUIET_CYCLES cycles in a row, counted from its arrival there. The lane
+  // idle flags arrive two edges after the lane state they describe, and a
+  // definition write reaches that state one edge after it is applied, so the
+  // work that one write starts is seen before the next write can be taken.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || config_taken || !config_valid || !quiet) begin
       quiet_cycles <= '0;
-    end else if (config_valid && quiet && !config_taken) begin
-      if (quiet_cycles != 2'd2) begin
-        quiet_cycles <= quiet_cycles + 2'd1;
-      end
-    end else begin
-      quiet_cycles <= '0;
+    end else if (quiet_cycles != QUIET_CYCLES_W'(QUIET_CYCLES - 1)) begin
+      quiet_cycles <= quiet_cycles + QUIET_CYCLES_W'(1);
     end
   end
 
-  assign config_taken = config_valid && quiet && quiet_cycles == 2'd2;
+  assign config_taken = config_valid && quiet && quiet_cycles == QUIET_CYCLES_W'(QUIET_CYCLES - 1);
 
   //----------------------------------------------------------------------------
   // Configuration writes
@@ -138,7 +139,7 @@ module ipe_config
   for (genvar x = 0; x < NUM_LEGS; x++) begin : g_leg
     logic        entry_enable;
     logic        entry_clk;
-    leg_entry_t  entry;
+    leg_entry_t  entry_n;
 
     assign entry_enable = rst || (table_write && config_address[LEG_W-1:0] == LEG_W'(x));
 
@@ -151,13 +152,13 @@ module ipe_config
 
     always_ff @(posedge entry_clk) begin
       if (rst) begin
-        entry <= '0;
+        entry_n <= '1;
       end else begin
-        entry <= config_data[$bits(leg_entry_t)-1:0];
+        entry_n <= ~config_data[$bits(leg_entry_t)-1:0];
       end
     end
 
-    assign leg_table[x] = entry;
+    assign leg_table[x] = ~entry_n;
   end
 
   //----------------------------------------------------------------------------
@@ -241,7 +242,7 @@ module ipe_config
     status_leg   = status_address[LEG_W-1:0];
     // A request waits while a leg link event is still on its way to the
     // counters, so that the response includes every earlier packet.
-    status_free  = status_valid && (!response_valid || response_ready)
+    status_free  = status_valid && !response_valid
                 && !leg_update_seen && !config_write_seen && dropped_seen == '0;
 
     // A best-level read borrows the table ports of u_leg_best for one cycle
@@ -263,7 +264,7 @@ module ipe_config
       response_valid <= 1'b0;
     end else if (status_taken) begin
       response_valid <= 1'b1;
-    end else if (response_ready) begin
+    end else if (response_taken) begin
       response_valid <= 1'b0;
     end
   end

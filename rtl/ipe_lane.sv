@@ -39,8 +39,9 @@ module ipe_lane
   // Local types and sizes
   //----------------------------------------------------------------------------
 
-  localparam int QUEUE_DEPTH = DISPATCH_DEPTH - 1;
-  localparam int GUARD_DEPTH = 8;
+  localparam int SLOTS       = DISPATCH_DEPTH;
+  localparam int SLOT_W      = $clog2(SLOTS);
+  localparam int GUARD_DEPTH = 4;
   localparam int CREDIT_W    = 4;
 
   localparam logic [LANE_W-1:0] LANE_ID = LANE_W'(LANE);
@@ -58,14 +59,22 @@ module ipe_lane
     book_t         real_book;
   } leg_view_t;
 
+  // Evaluation fields that travel with each pass
   typedef struct packed {
-    logic [LEG_W-1:0] leg_a;
-    logic [LEG_W-1:0] leg_b;
-    logic [1:0]       ratio_a_m1;
-    logic [1:0]       ratio_b_m1;
-    logic             enable;
-    qty_t             qty_cap;
-  } definition_t;
+    logic [INDEX_W-1:0] index;
+    logic               quoting;
+    logic               update;
+    logic               x_is_a;
+    logic               t_is_x;
+    logic [LEG_W-1:0]   leg_x;
+    logic [LEG_W-1:0]   leg_y;
+    logic [3:0]         ratio_x;
+    logic [3:0]         ratio_y;
+    logic               enable;
+    qty_t               qty_cap;
+  } pass_t;
+
+  typedef logic signed [33:0] product_t;
 
   typedef struct packed {
     logic               valid;
@@ -86,26 +95,24 @@ module ipe_lane
   // Arithmetic helpers
   //----------------------------------------------------------------------------
 
-  // Ratios leave the definition stage one-hot (bit k for a ratio of k + 1),
-  // and the stage registers hold wide selects as complementary pairs. Both
-  // let the wide muxes map onto AND-OR cells.
+  // Ratios travel one-hot (bit k for a ratio of k + 1), so that the wide
+  // selects map onto AND-OR cells.
   function automatic logic [3:0] ratio_onehot(input logic [1:0] ratio_m1);
     return 4'b0001 << ratio_m1;
   endfunction
 
-  // A product by a ratio of 1 to 4 is the sum of a first and a second term,
-  // so that a whole price sum maps onto one carry-save tree.
-  function automatic logic signed [35:0] ratio_first(input price_t price, input logic [3:0] ratio);
-    logic signed [35:0] wide;
-    wide = 36'(price);
-    return (wide & {36{ratio[0] | ratio[2]}}) | ((wide <<< 1) & {36{ratio[1]}})
-         | ((wide <<< 2) & {36{ratio[3]}});
+  // Price times a ratio, from the price and its triple
+  function automatic product_t ratio_product(input price_t price, input product_t triple, input logic [3:0] ratio);
+    product_t wide;
+    wide = product_t'(price);
+    return (wide & {34{ratio[0]}}) | ((wide <<< 1) & {34{ratio[1]}})
+         | (triple & {34{ratio[2]}}) | ((wide <<< 2) & {34{ratio[3]}});
   endfunction
 
-  function automatic logic signed [35:0] ratio_second(input price_t price, input logic three);
-    logic signed [35:0] wide;
-    wide = 36'(price);
-    return (wide <<< 1) & {36{three}};
+  // Quantity over a ratio, from the quantity and its third
+  function automatic qty_t ratio_part(input qty_t qty, input qty_t third, input logic [3:0] ratio);
+    return (qty & {QTY_W{ratio[0]}}) | ((qty >> 1) & {QTY_W{ratio[1]}})
+         | (third & {QTY_W{ratio[2]}}) | ((qty >> 2) & {QTY_W{ratio[3]}});
   endfunction
 
   function automatic logic [23:0] qty_times_ratio(input qty_t qty, input logic [3:0] ratio);
@@ -121,21 +128,34 @@ module ipe_lane
 
   // A sum in the frame of the first-read leg is the negated strategy price
   // when that leg is B, and then must fit with its sign turned.
-  function automatic logic fits_frame(input logic signed [35:0] sum, input logic negate);
+  function automatic logic fits_frame(input logic signed [34:0] sum, input logic negate);
     logic top_equal;
     logic low_zero;
-    top_equal = (sum[35:31] == 5'b00000) || (sum[35:31] == 5'b11111);
+    top_equal = (sum[34:31] == 4'b0000) || (sum[34:31] == 4'b1111);
     low_zero  = sum[30:0] == '0;
     if (!negate) begin
       return top_equal;
     end
-    return (top_equal && !(sum[31] && low_zero)) || (sum[35:31] == 5'b00001 && low_zero);
+    return (top_equal && !(sum[31] && low_zero)) || (sum[34:31] == 4'b0001 && low_zero);
   endfunction
 
-  function automatic logic ahead(input combination_t first, input combination_t second, input logic lower);
-    logic price_ahead;
-    price_ahead = lower ? (first.price < second.price) : (first.price > second.price);
-    return first.valid && (!second.valid || price_ahead || (first.price == second.price && first.qty > second.qty));
+  // Two's complement negation
+  function automatic price_t negate(input price_t price);
+    logic [31:0] carry;
+    carry[0] = 1'b1;
+    for (int i = 1; i < 32; i++) begin
+      carry[i] = carry[i-1] & !price[i-1];
+    end
+    return ~price ^ carry;
+  endfunction
+
+  // Order key of a combination: valid, then price the better way up, then
+  // quantity. Keys of two invalid combinations compare at random, which no
+  // winner depends on.
+  function automatic logic [55:0] order_key(input combination_t combo, input logic lower);
+    logic [32:0] price;
+    price = {!combo.price[32], combo.price[31:0]};
+    return {combo.valid, lower ? ~price : price, combo.qty};
   endfunction
 
   //----------------------------------------------------------------------------
@@ -161,34 +181,93 @@ module ipe_lane
   end
 
   //----------------------------------------------------------------------------
-  // Transport registers
+  // Dispatch queue
   //----------------------------------------------------------------------------
 
-  logic                transport_valid;
-  logic                transport_taken;
-  dispatch_t           transport_entry;
+  // The tail slot is the transport register of the dispatch link. It is
+  // written in every cycle in which it is free, and the valid is only
+  // registered, so the long wire ends on flops. The pointers count an
+  // arrival a cycle late and are corrected by the registered valid. Slots
+  // are released in order, one a cycle, each with its credit: a walk entry
+  // once issued, a strategy update once both passes have read its book.
+  header_t              slot_header [SLOTS];
+  book_t                slot_book [SLOTS];
+  logic                 arrived;
+  logic [SLOT_W-1:0]    tail;
+  logic [SLOT_W-1:0]    tail_now;
+  logic [SLOT_W-1:0]    head;
+  logic [SLOT_W-1:0]    free;
+  logic [SLOT_W:0]      used;
+  logic [SLOT_W:0]      used_now;
+  logic [SLOT_W:0]      queued;
+  logic [SLOT_W:0]      queued_now;
+  header_t              head_entry;
+  logic                 head_valid;
+  logic                 take_entry;
+  logic                 release_slot;
+  logic                 update_held;
+  logic [SLOT_W-1:0]    update_slot;
+
+  // Pointers corrected by the arrival, and the head entry
+  always_comb begin
+    tail_now     = tail + SLOT_W'(arrived);
+    used_now     = used + (SLOT_W+1)'(arrived);
+    queued_now   = queued + (SLOT_W+1)'(arrived);
+    head_entry   = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_entry = head_entry | (slot_header[i] & {$bits(header_t){head == SLOT_W'(i)}});
+    end
+    head_valid   = queued_now != '0;
+    release_slot = used_now != queued_now && !(update_held && free == update_slot);
+  end
+
+  // Entries
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (tail_now == SLOT_W'(i) && used_now != (SLOT_W+1)'(SLOTS)) begin
+        slot_header[i] <= {dispatch.strat_update, dispatch.rescan, dispatch.index, dispatch.walk_leg};
+        slot_book[i]   <= dispatch.strat_book;
+      end
+    end
+  end
+
+  // Pointers and credit pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived         <= 1'b0;
+      tail            <= '0;
+      head            <= '0;
+      free            <= '0;
+      used            <= '0;
+      queued          <= '0;
+      dispatch_credit <= 1'b0;
+    end else begin
+      arrived         <= dispatch_valid;
+      tail            <= tail_now;
+      head            <= head + SLOT_W'(take_entry);
+      free            <= free + SLOT_W'(release_slot);
+      used            <= used_now - (SLOT_W+1)'(release_slot);
+      queued          <= queued_now - (SLOT_W+1)'(take_entry);
+      dispatch_credit <= release_slot;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Definition writes
+  //----------------------------------------------------------------------------
+
+  // A written definition is evaluated once, as a strategy update is, with
+  // the real book from the strategy book. Its index stays in the transport
+  // register, since no other write comes before the block is idle.
   logic                def_valid;
   logic [INDEX_W-1:0]  def_index;
   strat_def_t          def_data;
-  logic [1:0]          quote_return;
-  logic [2:0][1:0]     candidate_return;
+  logic                refresh_valid;
+  logic                issue;
+  logic                issue_refresh;
 
-  logic                arrival;
-  logic                full_write;
-  logic                merge_read;
-  logic                merge_write;
-  logic                early_access;
-  logic                arrival_full;
-  logic [LEG_W-1:0]    arrival_leg;
-  leg_view_t           arrival_view;
-  logic [LEG_W-1:0]    merge_leg;
-  implied_book_t       merge_half;
-
-  // Captured data
+  // Capture
   always_ff @(posedge clk) begin
-    if (dispatch_valid) begin
-      transport_entry <= dispatch;
-    end
     if (def_write_valid) begin
       def_index           <= def_write.index;
       def_data            <= '0;
@@ -200,305 +279,218 @@ module ipe_lane
       def_data.leg_b      <= def_write.definition.leg_b;
       def_data.leg_a      <= def_write.definition.leg_a;
     end
+  end
+
+  // Write and evaluation requests
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      def_valid     <= 1'b0;
+      refresh_valid <= 1'b0;
+    end else begin
+      def_valid     <= def_write_valid;
+      refresh_valid <= def_valid || (refresh_valid && !(issue && issue_refresh));
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Broadcasts
+  //----------------------------------------------------------------------------
+
+  // A broadcast takes the leg port in its arrival cycle, and an implied one
+  // also in the next, so the merge write finds the implied half still in
+  // the transport register. The hub sends at most one broadcast in any two
+  // consecutive cycles.
+  logic              arrival;
+  logic              arrival_full;
+  logic [LEG_W-1:0]  arrival_leg;
+  leg_view_t         arrival_view;
+  logic              merge_write;
+  logic              full_write;
+  logic              merge_read;
+  logic              port_free;
+
+  // Capture
+  always_ff @(posedge clk) begin
     if (broadcast_valid) begin
       arrival_full <= broadcast.full;
       arrival_leg  <= broadcast.leg;
       arrival_view <= {broadcast.record.implied, broadcast.record.real_book};
     end
-    if (merge_read || (early_access && !arrival_full)) begin
-      merge_leg  <= arrival_leg;
-      merge_half <= arrival_view.implied;
-    end
   end
 
-  // Valids and credit returns. Candidate credits are counted three cycles
-  // late, when the broadcast that a decision caused is in the leg copy.
   always_ff @(posedge clk) begin
     if (rst) begin
-      transport_valid  <= 1'b0;
-      def_valid        <= 1'b0;
-      quote_return     <= '0;
-      candidate_return <= '0;
-      arrival        <= 1'b0;
-      full_write       <= 1'b0;
-      merge_read       <= 1'b0;
-      merge_write      <= 1'b0;
+      arrival     <= 1'b0;
+      merge_write <= 1'b0;
     end else begin
-      transport_valid  <= dispatch_valid || (transport_valid && !transport_taken);
-      def_valid        <= def_write_valid;
-      quote_return     <= quote_credit;
-      candidate_return <= {candidate_return[1:0], candidate_credit};
-      arrival        <= broadcast_valid;
-      full_write       <= arrival && arrival_full && !clearing && !early_access;
-      merge_read       <= arrival && !arrival_full && !clearing && !early_access;
-      merge_write      <= merge_read || (early_access && !arrival_full);
+      arrival     <= broadcast_valid;
+      merge_write <= merge_read;
     end
   end
 
-  //----------------------------------------------------------------------------
-  // Dispatch queue
-  //----------------------------------------------------------------------------
-
-  // A strategy update always passes through the queue and leaves it in the
-  // cycle after issue, when its book is copied into the pipeline.
-  header_t                 queue_header [QUEUE_DEPTH];
-  book_t                   queue_book [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]  queue_head;
-  logic [2:0]              queue_tail;
-  logic [2:0]              queue_count;
-  header_t                 head;
-  book_t                   head_book;
-  logic                    head_valid;
-  logic                    head_from_queue;
-  logic                    issue;
-  logic                    queue_push;
-  logic                    queue_pop;
-
-  logic                p1_valid;
-  logic                p1_update;
-  logic                p1_walk;
-
-  function automatic logic [2:0] queue_next(input logic [2:0] pointer);
-    return (pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
-  endfunction
-
-  // Head of the queue
+  // Port operations
   always_comb begin
-    head_from_queue = (queue_count != 3'd0);
-    head_valid      = head_from_queue || transport_valid;
-    head            = {transport_entry.strat_update, transport_entry.rescan,
-                       transport_entry.index, transport_entry.walk_leg};
-    head_book       = '0;
-    if (head_from_queue) begin
-      head = '0;
-    end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      head_book = head_book | (queue_book[i] & {$bits(book_t){queue_head[i]}});
-      if (head_from_queue) begin
-        head = head | (queue_header[i] & {$bits(header_t){queue_head[i]}});
-      end
-    end
-  end
-
-  // A full queue leaves the eighth entry in the transport register, where it
-  // stays until a slot frees. The hub has no credit left to overwrite it.
-  assign queue_push = transport_valid && !(issue && !head_from_queue && !transport_entry.strat_update)
-                   && (queue_count != 3'(QUEUE_DEPTH) || queue_pop);
-  assign transport_taken = queue_push || (issue && !head_from_queue);
-  assign queue_pop  = (issue && head_from_queue && !head.strat_update) || (p1_valid && p1_update);
-
-  // Entries
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_header[queue_tail] <= {transport_entry.strat_update, transport_entry.rescan,
-                                   transport_entry.index, transport_entry.walk_leg};
-      if (transport_entry.strat_update) begin
-        queue_book[queue_tail] <= transport_entry.strat_book;
-      end
-    end
-  end
-
-  // Pointers, the head one-hot
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_head  <= QUEUE_DEPTH'(1);
-      queue_tail  <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_pop) begin
-        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
-      end
-      if (queue_push) begin
-        queue_tail <= queue_next(queue_tail);
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
-    end
+    full_write = arrival && arrival_full && !clearing;
+    merge_read = arrival && !arrival_full && !clearing;
+    port_free  = !clearing && !arrival && !merge_write;
   end
 
   //----------------------------------------------------------------------------
-  // Pipeline registers
+  // Stage registers
   //----------------------------------------------------------------------------
 
-  // P1: definition and book words on the macro outputs
-  logic                p1_rescan;
-  logic                p1_miss;
-  logic [INDEX_W-1:0]  p1_index;
-  logic [LEG_W-1:0]    p1_walk_leg;
+  // L: issued, definition read, leg reads to do
+  logic                l_valid;
+  logic                l_first;
+  logic                l_walk;
+  logic                l_update;
+  logic                l_rescan;
+  logic                l_need_y;
+  logic                l_second;
+  logic [INDEX_W-1:0]  l_index;
+  logic [LEG_W-1:0]    l_walk_leg;
+  logic [LEG_W-1:0]    l_leg_x;
+  logic [LEG_W-1:0]    l_leg_y;
+  logic                l_x_is_a;
+  logic [3:0]          l_ratio_x;
+  logic [3:0]          l_ratio_y;
+  logic                l_enable;
+  qty_t                l_qty_cap;
 
-  // P2: first leg on the macro output, second leg read of an update
-  logic                p2_valid;
-  logic                p2_first;
-  logic                p2_wait;
-  logic                p2_tail;
-  logic                p2_update;
-  logic                p2_x_is_a;
-  logic                p2_t_is_x;
-  logic [INDEX_W-1:0]  p2_index;
-  definition_t         p2_def;
-  book_t               p2_real;
-  out_level_t [1:0]    p2_out;
+  // A: word of the last port operation on the leg macro output
+  logic                a_x;
+  logic                a_y;
+  logic                a_full;
+  logic                a_merge;
+  logic [LEG_W-1:0]    a_leg;
+  logic                a_wait;
+  pass_t               a_pass;
 
-  // Stage 1 inputs
+  // X view, written at the end of A
+  price_t [1:0]        x_real_price;
+  price_t [1:0]        x_implied_price;
+  product_t [3:0]      x_triple;
+  qty_t [1:0]          x_real_part;
+  qty_t [1:0]          x_implied_part;
+  qty_t [1:0]          x_implied_qty;
+  logic [1:0]          x_usable;
+  logic [1:0]          x_same_source;
+  logic [1:0]          x_lower_source;
+
+  // S1: sums, quantity limits, candidate numerators
   logic                s1_valid;
-  logic                s1_second;
-  logic                s1_update;
-  logic                s1_x_is_a;
-  logic                s1_x_is_b;
-  logic                s1_t_is_x;
-  logic                s1_t_is_y;
-  logic                s1_t_is_a;
-  logic                s1_t_is_b;
-  logic [3:0]          s1_ratio_x;
-  logic [3:0]          s1_ratio_y;
-  logic [3:0]          s1_ratio_t;
-  logic [3:0]          s1_ratio_o;
-  logic [LEG_W-1:0]    s1_leg_x;
-  logic [LEG_W-1:0]    s1_leg_y;
-  logic                s1_enable;
-  qty_t                s1_qty_cap;
-  logic [INDEX_W-1:0]  s1_index;
-  book_t               s1_real;
-  out_level_t [1:0]    s1_out;
-  leg_view_t           first_view;
+  pass_t               s1_pass;
 
-  // Stage 2 inputs
+  // S2: best side, change detection, candidate filter
   logic                s2_valid;
-  logic                s2_second;
+  logic [INDEX_W-1:0]  s2_index;
+  logic                s2_quoting;
   logic                s2_update;
   logic                s2_x_is_a;
-  logic                s2_x_is_b;
   logic                s2_t_is_a;
   logic                s2_enable;
   logic [3:0]          s2_ratio_t;
   logic [LEG_W-1:0]    s2_leg_t;
   logic [LEG_W-1:0]    s2_leg_o;
-  logic [INDEX_W-1:0]  s2_index;
   book_t               s2_real;
   out_level_t [1:0]    s2_out;
-  combination_t [5:0]  s2_combo;
+  combination_t [5:0]  s2_combo_n;
   candidate_work_t [1:0] s2_work;
 
-  logic                write_back;
-  out_level_t [1:0]    winner;
+  // Book write-back, the offer side and index in the quote registers
+  logic                wb_valid;
+  book_t               wb_real_n;
+  out_level_t          wb_bid_n;
 
   // Output credits
   logic [CREDIT_W-1:0] quote_free;
   logic [CREDIT_W-1:0] candidate_free;
-
-  //----------------------------------------------------------------------------
-  // Leg-copy schedule of broadcasts
-  //----------------------------------------------------------------------------
-
-  // A broadcast takes the leg port in its arrival cycle if no read needs the
-  // port then, else in the cycle after (full write or merge read). A merge
-  // also takes the cycle after its read. Nothing issues that would need the
-  // port in those cycles, so a read for a later dispatch entry always finds
-  // the record written.
-  logic  whole_write;
-  logic  half_read;
-  logic  port_busy_now;
-  logic  port_busy_next;
-
-  // Port use now and in the next cycle
-  always_comb begin
-    early_access   = arrival && !clearing && !p1_valid && !(p2_valid && p2_wait)
-                  && !full_write && !merge_read && !merge_write;
-    whole_write    = full_write || (early_access && arrival_full);
-    half_read      = merge_read || (early_access && !arrival_full);
-    port_busy_now  = whole_write || half_read || merge_write;
-    port_busy_next = (arrival && !early_access) || half_read;
-  end
+  logic [1:0]          quote_return;
+  logic [1:0][1:0]     candidate_return;
 
   //----------------------------------------------------------------------------
   // Walk register
   //----------------------------------------------------------------------------
 
-  // The register holds the newest record of one leg and is the second leg of
-  // every evaluation, so a walk entry that finds its leg here reads only the
-  // other leg. Its leg must not change under an evaluation that still uses
-  // it, nor while the queue head wants it.
+  // The register holds the newest record of one leg, Y of every evaluation,
+  // with the third of each quantity and the triple of each price. It is
+  // written from the A stage only: a Y read loads it, and a broadcast of its
+  // leg is applied in the cycle after the broadcast's port operation. A
+  // broadcast of another leg replaces it when no evaluation depends on it.
+  // Leg reads are in order, and no Y read is made while an older evaluation
+  // waits in the A stage, so a load never reaches an older evaluation.
   logic              walk_valid;
   logic [LEG_W-1:0]  walk_leg;
   leg_view_t         walk_view;
-  logic [1:0]        user_history;
+  qty_t [3:0]        walk_third;
+  product_t [3:0]    walk_triple;
+
   /* verilator lint_off UNUSEDSIGNAL */
   leg_record_t       leg_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  logic              miss_load;
-  logic              second_load;
-  logic              walk_locked;
-  logic              full_load;
-  logic              merge_load;
+  leg_view_t         a_word;
+  qty_t [3:0]        a_qty;
+  wire qty_t [3:0]   a_third;
+  product_t [3:0]    a_triple;
+  logic              walk_apply;
+  logic              walk_replace;
+  logic              walk_load;
   logic              walk_next_valid;
   logic [LEG_W-1:0]  walk_next_leg;
-  logic              apply;
-  logic              apply_full;
-  logic              real_from_ram;
-  logic              real_from_arrival;
-  logic              implied_from_ram;
-  logic              implied_from_arrival;
-  logic              implied_from_merge;
+
+  // Word on the A stage
+  always_comb begin
+    a_word.real_book = a_full ? arrival_view.real_book : leg_rdata.real_book;
+    a_word.implied   = (a_full || a_merge) ? arrival_view.implied : leg_rdata.implied;
+    a_qty[0] = a_word.real_book.bid.qty;
+    a_qty[1] = a_word.real_book.offer.qty;
+    a_qty[2] = a_word.implied.bid.level.qty;
+    a_qty[3] = a_word.implied.offer.level.qty;
+    a_triple[0] = 3 * product_t'(a_word.real_book.bid.price);
+    a_triple[1] = 3 * product_t'(a_word.real_book.offer.price);
+    a_triple[2] = 3 * product_t'(a_word.implied.bid.level.price);
+    a_triple[3] = 3 * product_t'(a_word.implied.offer.level.price);
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_third
+    ipe_ratio_divide #(
+      .WIDTH  (QTY_W),
+      .SIGNED (1'b0)
+    ) u_third (
+      .value    (a_qty[k]),
+      .ratio    (4'b0100),
+      .quotient (a_third[k])
+    );
+  end
 
   // Loads and the next leg
   always_comb begin
-    miss_load   = p1_valid && p1_miss;
-    second_load = p2_valid && p2_tail;
-    walk_locked = user_history != 2'b00 || (s1_valid && s1_update && !s1_second)
-               || (head_valid && !head.strat_update && walk_valid && head.walk_leg == walk_leg);
-    full_load   = arrival && arrival_full && !miss_load && !second_load
-               && ((walk_valid && walk_leg == arrival_leg) || !walk_locked);
-    merge_load  = merge_write && !miss_load && !second_load
-               && ((walk_valid && walk_leg == merge_leg) || !walk_locked);
-
-    walk_next_valid = walk_valid || miss_load || second_load || full_load || merge_load;
-    if (miss_load) begin
-      walk_next_leg = p1_walk_leg;
-    end else if (second_load) begin
-      walk_next_leg = p2_def.leg_b;
-    end else if (full_load) begin
-      walk_next_leg = arrival_leg;
-    end else if (merge_load) begin
-      walk_next_leg = merge_leg;
-    end else begin
-      walk_next_leg = walk_leg;
-    end
-
-    // A broadcast of the held leg is applied in its first two cycles, on top
-    // of any load, because a macro read in that window misses its write.
-    apply                = (arrival || full_write || merge_read) && walk_next_valid
-                        && arrival_leg == walk_next_leg;
-    apply_full           = apply && arrival_full;
-    real_from_ram        = (miss_load || second_load || merge_load) && !apply_full;
-    real_from_arrival    = apply_full;
-    implied_from_ram     = (miss_load || second_load) && !apply;
-    implied_from_arrival = apply;
-    implied_from_merge   = merge_load && !apply;
+    walk_apply   = (a_full || a_merge) && walk_valid && walk_leg == a_leg;
+    walk_replace = (a_full || a_merge) && !walk_apply
+                && !(l_valid && !l_need_y) && !a_wait
+                && !(head_valid && !head_entry.strat_update && walk_valid && head_entry.walk_leg == walk_leg);
+    walk_load       = a_y || walk_apply || walk_replace;
+    walk_next_valid = walk_valid || walk_load;
+    walk_next_leg   = walk_load ? a_leg : walk_leg;
   end
 
-  // Record, the macro output through one AND-OR level
+  // Record, thirds and triples
   always_ff @(posedge clk) begin
-    if (real_from_ram || real_from_arrival) begin
-      walk_view.real_book <= (leg_rdata.real_book & {$bits(book_t){real_from_ram}})
-                           | (arrival_view.real_book & {$bits(book_t){real_from_arrival}});
-    end
-    if (implied_from_ram || implied_from_arrival || implied_from_merge) begin
-      walk_view.implied <= (leg_rdata.implied & {$bits(implied_book_t){implied_from_ram}})
-                         | (arrival_view.implied & {$bits(implied_book_t){implied_from_arrival}})
-                         | (merge_half & {$bits(implied_book_t){implied_from_merge}});
+    if (walk_load) begin
+      walk_view   <= a_word;
+      walk_third  <= a_third;
+      walk_triple <= a_triple;
     end
   end
 
-  // Leg and recent users
+  // Leg
   always_ff @(posedge clk) begin
     if (rst) begin
-      walk_valid   <= 1'b0;
-      walk_leg     <= '0;
-      user_history <= '0;
-    end else begin
-      walk_valid   <= walk_next_valid;
-      walk_leg     <= walk_next_leg;
-      user_history <= {user_history[0], issue && !head.strat_update};
+      walk_valid <= 1'b0;
+      walk_leg   <= '0;
+    end else if (walk_load) begin
+      walk_valid <= 1'b1;
+      walk_leg   <= a_leg;
     end
   end
 
@@ -506,57 +498,714 @@ module ipe_lane
   // Issue
   //----------------------------------------------------------------------------
 
-  logic        hit;
-  logic        issue_ready;
-  logic        front_busy;
-  logic        miss_blocked;
-  logic        interlock;
-  logic        credits_ok;
+  // An entry issues once the L stage is free in the next cycle, a strategy
+  // update only when no other update holds a slot.
+  logic                read_x;
+  logic                read_y;
+  logic                l_done;
+  logic                hit;
+  logic [INDEX_W-1:0]  issue_index;
 
-  // A strategy update reads its second leg in P2, as soon as the port is
-  // free. Nothing issues until that read is done, and a miss not until the
-  // leg is in the walk register. Returned quote credits count in the cycle
-  // they arrive, which shortens their hold by a cycle.
+  // Issue condition
   always_comb begin
-    hit          = !head.strat_update && walk_next_valid && walk_next_leg == head.walk_leg;
-    front_busy   = (p1_valid && p1_update) || (p2_valid && p2_update && !p2_tail);
-    miss_blocked = port_busy_now || p1_valid || (p2_valid && p2_update);
-    interlock    = (p1_valid && p1_update && p1_index == head.index)
-                || (p2_valid && p2_update && p2_index == head.index)
-                || (s1_valid && s1_update && s1_index == head.index)
-                || (s2_valid && s2_update && s2_index == head.index);
-    credits_ok   = quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2)
-                && candidate_free >= (head.strat_update ? CREDIT_W'(4) : CREDIT_W'(2));
-    issue_ready  = head_valid && !clearing && !def_valid && !front_busy && !interlock
-                && !port_busy_next && credits_ok && (head.strat_update || hit || !miss_blocked);
+    issue_refresh = refresh_valid;
+    issue_index   = issue_refresh ? def_index : head_entry.index;
+    hit           = walk_next_valid && walk_next_leg == head_entry.walk_leg;
+    l_done        = read_x && (l_walk || l_second);
+    issue         = !clearing && !def_valid && (!l_valid || l_done)
+                 && (issue_refresh || (head_valid && !(head_entry.strat_update && update_held)));
+    take_entry    = issue && !issue_refresh;
   end
 
-  // A write-back in stage 2 takes the book port from the evaluation that
-  // would issue in the same cycle, which then waits.
-  assign issue = issue_ready && !write_back;
-
-  // P1 registers
+  // Started evaluations and the held update
   always_ff @(posedge clk) begin
-    if (issue) begin
-      p1_update   <= head.strat_update;
-      p1_walk     <= !head.strat_update;
-      p1_rescan   <= head.rescan;
-      p1_miss     <= !head.strat_update && !hit;
-      p1_index    <= head.index;
-      p1_walk_leg <= head.walk_leg;
+    if (rst) begin
+      eval_started <= 1'b0;
+      update_held  <= 1'b0;
+    end else begin
+      eval_started <= issue;
+      if (take_entry && head_entry.strat_update) begin
+        update_held <= 1'b1;
+      end else if (s1_valid && s1_pass.update && !s1_pass.quoting) begin
+        update_held <= 1'b0;
+      end
     end
   end
 
-  // Issue pulses
+  always_ff @(posedge clk) begin
+    if (take_entry && head_entry.strat_update) begin
+      update_slot <= head;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // L stage: leg reads
+  //----------------------------------------------------------------------------
+
+  // In its first cycle the stage takes the definition from the macro output.
+  // The X leg address is then leg A, or for a walk the other leg, which is
+  // the XOR of both legs and the walked leg, so the macro-to-macro path has
+  // no compare. A walk entry whose leg is not in the walk register, and
+  // every two-pass evaluation, first reads Y into the walk register. A
+  // two-pass evaluation then reads X twice, once for each leg's candidates.
+  /* verilator lint_off UNUSEDSIGNAL */
+  strat_def_t          def_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LEG_W-1:0]    cur_leg_x;
+  logic [LEG_W-1:0]    cur_leg_y;
+  logic                cur_x_is_a;
+  logic [3:0]          cur_ratio_x;
+  logic [3:0]          cur_ratio_y;
+  logic                cur_enable;
+  qty_t                cur_qty_cap;
+  logic                quoting;
+  logic                fv_blocked;
+  logic                interlock;
+  logic                credits_ok;
+  logic                book_busy;
+  logic                wb_write;
+
+  // Definition fields of the stage
+  always_comb begin
+    if (l_first) begin
+      cur_x_is_a  = !l_walk || def_rdata.leg_a != l_walk_leg;
+      cur_leg_x   = l_walk ? def_rdata.leg_a ^ def_rdata.leg_b ^ l_walk_leg : def_rdata.leg_a;
+      cur_leg_y   = l_walk ? l_walk_leg : def_rdata.leg_b;
+      cur_ratio_x = ratio_onehot(cur_x_is_a ? def_rdata.ratio_a_m1 : def_rdata.ratio_b_m1);
+      cur_ratio_y = ratio_onehot(cur_x_is_a ? def_rdata.ratio_b_m1 : def_rdata.ratio_a_m1);
+      cur_enable  = def_rdata.enable;
+      cur_qty_cap = def_rdata.qty_cap;
+    end else begin
+      cur_x_is_a  = l_x_is_a;
+      cur_leg_x   = l_leg_x;
+      cur_leg_y   = l_leg_y;
+      cur_ratio_x = l_ratio_x;
+      cur_ratio_y = l_ratio_y;
+      cur_enable  = l_enable;
+      cur_qty_cap = l_qty_cap;
+    end
+  end
+
+  // A pending write-back waits for a book read of another strategy when S2
+  // is empty, since no new write-back can arrive behind it then.
+  always_comb begin
+    wb_write = wb_valid && !(!s2_valid && (a_x || a_wait) && a_pass.index != quote[1].index);
+  end
+
+  // Read decisions, all from registers. An X read needs the X view free in
+  // the next cycle, the credits of its pass, and no older evaluation of the
+  // same strategy between its X read and S2, whose write-back the book read
+  // would miss.
+  always_comb begin
+    book_busy  = clearing || wb_write;
+    fv_blocked = (a_x || a_wait) && book_busy;
+    quoting    = l_walk || !l_second;
+    interlock  = !l_second && (((a_x || a_wait) && a_pass.index == l_index)
+                            || (s1_valid && s1_pass.index == l_index));
+    credits_ok = (!quoting || quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2))
+              && candidate_free >= CREDIT_W'(2);
+    read_y     = l_valid && l_need_y && port_free && !fv_blocked;
+    read_x     = l_valid && !l_need_y && port_free && !fv_blocked && !interlock && credits_ok;
+  end
+
+  // Stage registers
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      l_walk     <= !issue_refresh && !head_entry.strat_update;
+      l_update   <= !issue_refresh && head_entry.strat_update;
+      l_rescan   <= !issue_refresh && head_entry.rescan;
+      l_index    <= issue_index;
+      l_walk_leg <= head_entry.walk_leg;
+    end
+    if (l_first) begin
+      l_x_is_a  <= cur_x_is_a;
+      l_leg_x   <= cur_leg_x;
+      l_leg_y   <= cur_leg_y;
+      l_ratio_x <= cur_ratio_x;
+      l_ratio_y <= cur_ratio_y;
+      l_enable  <= cur_enable;
+      l_qty_cap <= cur_qty_cap;
+    end
+  end
+
+  // A Y read is skipped when the walk register already holds the leg
   always_ff @(posedge clk) begin
     if (rst) begin
-      p1_valid        <= 1'b0;
-      eval_started    <= 1'b0;
-      dispatch_credit <= 1'b0;
+      l_valid  <= 1'b0;
+      l_first  <= 1'b0;
+      l_need_y <= 1'b0;
+      l_second <= 1'b0;
+    end else if (issue) begin
+      l_valid  <= 1'b1;
+      l_first  <= 1'b1;
+      l_need_y <= issue_refresh || head_entry.strat_update || !hit;
+      l_second <= 1'b0;
     end else begin
-      p1_valid        <= issue;
-      eval_started    <= issue;
-      dispatch_credit <= (issue && !head.strat_update) || (p1_valid && p1_update);
+      l_valid  <= l_valid && !l_done;
+      l_first  <= 1'b0;
+      l_need_y <= l_need_y && !read_y && !(walk_next_valid && walk_next_leg == cur_leg_y);
+      l_second <= l_second || (read_x && !l_walk);
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // A stage: leg word, X view, book read
+  //----------------------------------------------------------------------------
+
+  pass_t  l_pass;
+  logic   book_read;
+
+  // Fields of the pass and the book read
+  always_comb begin
+    l_pass.index   = l_index;
+    l_pass.quoting = quoting;
+    l_pass.update  = l_update;
+    l_pass.x_is_a  = cur_x_is_a;
+    l_pass.t_is_x  = l_walk ? !l_rescan : !l_second;
+    l_pass.leg_x   = cur_leg_x;
+    l_pass.leg_y   = cur_leg_y;
+    l_pass.ratio_x = cur_ratio_x;
+    l_pass.ratio_y = cur_ratio_y;
+    l_pass.enable  = cur_enable;
+    l_pass.qty_cap = cur_qty_cap;
+    book_read      = (a_x || a_wait) && !book_busy;
+  end
+
+  // Operation leg and pass
+  always_ff @(posedge clk) begin
+    if (read_x || read_y) begin
+      a_leg <= read_x ? cur_leg_x : cur_leg_y;
+    end else if (arrival) begin
+      a_leg <= arrival_leg;
+    end
+    if (read_x) begin
+      a_pass <= l_pass;
+    end
+  end
+
+  // Operation type
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_x     <= 1'b0;
+      a_y     <= 1'b0;
+      a_full  <= 1'b0;
+      a_merge <= 1'b0;
+      a_wait  <= 1'b0;
+    end else begin
+      a_x     <= read_x;
+      a_y     <= read_y;
+      a_full  <= full_write;
+      a_merge <= merge_read;
+      a_wait  <= (a_x || a_wait) && book_busy;
+    end
+  end
+
+  // X view from the macro output
+  always_ff @(posedge clk) begin
+    if (a_x) begin
+      for (int side = 0; side < 2; side++) begin
+        implied_level_t implied;
+        implied                 = (side == 0) ? leg_rdata.implied.bid : leg_rdata.implied.offer;
+        x_real_price[side]      <= (side == 0) ? leg_rdata.real_book.bid.price : leg_rdata.real_book.offer.price;
+        x_implied_price[side]   <= implied.level.price;
+        x_implied_qty[side]     <= implied.level.qty;
+        x_usable[side]          <= implied.origin != a_pass.leg_y;
+        x_triple[side]          <= a_triple[side];
+        x_triple[2+side]        <= a_triple[2+side];
+        x_same_source[side]     <= implied.source == {LANE_ID, a_pass.index};
+        x_lower_source[side]    <= {LANE_ID, a_pass.index} < implied.source;
+        x_real_part[side]       <= ratio_part(a_qty[side], a_third[side], a_pass.ratio_x);
+        x_implied_part[side]    <= ratio_part(a_qty[2+side], a_third[2+side], a_pass.ratio_x);
+      end
+    end
+  end
+
+  // S1 control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= book_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (book_read) begin
+      s1_pass <= a_pass;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // S1: sums, quantity limits, candidate numerators
+  //----------------------------------------------------------------------------
+
+  // The X leg is the one read from the macro and the walk register holds Y.
+  // When X is leg B, the sums are the strategy's sides negated and swapped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  strat_record_t         book_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  level_t [1:0]          y_real;
+  implied_level_t [1:0]  y_implied;
+  qty_t [1:0]            y_real_part;
+  qty_t [1:0]            y_implied_part;
+  product_t [1:0]        y_real_product;
+  product_t [1:0]        y_implied_product;
+  product_t [1:0]        x_real_product;
+  product_t [1:0]        x_implied_product;
+  book_t                 update_book;
+  book_t                 s1_real;
+  combination_t [5:0]    combo_next;
+  candidate_work_t [1:0] work_next;
+  logic                  s1_t_is_a;
+
+  // Y levels, parts and products, X products, strategy book
+  always_comb begin
+    y_real[0]         = walk_view.real_book.bid;
+    y_real[1]         = walk_view.real_book.offer;
+    y_implied[0]      = walk_view.implied.bid;
+    y_implied[1]      = walk_view.implied.offer;
+    for (int side = 0; side < 2; side++) begin
+      y_real_part[side]       = ratio_part(y_real[side].qty, walk_third[side], s1_pass.ratio_y);
+      y_implied_part[side]    = ratio_part(y_implied[side].level.qty, walk_third[2+side], s1_pass.ratio_y);
+      y_real_product[side]    = ratio_product(y_real[side].price, walk_triple[side], s1_pass.ratio_y);
+      y_implied_product[side] = ratio_product(y_implied[side].level.price, walk_triple[2+side], s1_pass.ratio_y);
+      x_real_product[side]    = ratio_product(x_real_price[side], x_triple[side], s1_pass.ratio_x);
+      x_implied_product[side] = ratio_product(x_implied_price[side], x_triple[2+side], s1_pass.ratio_x);
+    end
+    update_book = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      update_book = update_book | (slot_book[i] & {$bits(book_t){update_slot == SLOT_W'(i)}});
+    end
+    s1_real   = s1_pass.update ? update_book : book_rdata.real_book;
+    s1_t_is_a = s1_pass.t_is_x == s1_pass.x_is_a;
+  end
+
+  // Implied-out combinations
+  always_comb begin
+    product_t            price_x [3];
+    product_t            price_y [3];
+    qty_t                part_x [3];
+    qty_t                part_y [3];
+    logic                present_x [3];
+    logic                present_y [3];
+    logic                usable [3];
+    logic signed [34:0]  sum;
+    qty_t                qty;
+    combination_t        combo;
+    // Per side: both real, X implied with Y real, X real with Y implied
+    for (int side = 0; side < 2; side++) begin
+      price_x[0] = x_real_product[side];
+      part_x[0]  = min_of(x_real_part[side], s1_pass.qty_cap);
+      price_y[0] = y_real_product[1-side];
+      part_y[0]  = y_real_part[1-side];
+      usable[0]  = 1'b1;
+      price_x[1] = x_implied_product[side];
+      part_x[1]  = min_of(x_implied_part[side], s1_pass.qty_cap);
+      price_y[1] = price_y[0];
+      part_y[1]  = part_y[0];
+      usable[1]  = x_usable[side];
+      price_x[2] = price_x[0];
+      part_x[2]  = part_x[0];
+      price_y[2] = y_implied_product[1-side];
+      part_y[2]  = y_implied_part[1-side];
+      usable[2]  = y_implied[1-side].origin != s1_pass.leg_x;
+
+      present_x[0] = x_real_part[side] != '0;
+      present_x[1] = x_implied_part[side] != '0;
+      present_x[2] = present_x[0];
+      present_y[0] = part_y[0] != '0;
+      present_y[1] = present_y[0];
+      present_y[2] = part_y[2] != '0;
+
+      // Sum, quantity and validity. A quantity is zero when either part or
+      // the cap is, which is found without waiting for the minimum.
+      for (int k = 0; k < 3; k++) begin
+        sum = 35'(price_x[k]) - 35'(price_y[k]);
+        qty = min_of(part_x[k], part_y[k]);
+        combo.valid = s1_pass.enable && usable[k] && present_x[k] && present_y[k] && s1_pass.qty_cap != '0
+                   && fits_frame(sum, !s1_pass.x_is_a);
+        combo.price = sum[32:0];
+        combo.qty   = qty;
+        combo_next[3*side+k] = combo;
+      end
+    end
+  end
+
+  // Candidates for leg T. The numerator is the other leg's real price times
+  // its ratio, plus the strategy's price when T is A or minus it when T is
+  // B, plus the ceiling bias on the offer side.
+  always_comb begin
+    product_t            other_product;
+    qty_t                other_part;
+    level_t              strat_level;
+    logic [3:1]          ratio_t;
+    logic [STRAT_W-1:0]  own_id;
+    candidate_work_t     work;
+    logic [1:0]          ceil_bias;
+    own_id    = {LANE_ID, s1_pass.index};
+    ratio_t   = s1_pass.t_is_x ? s1_pass.ratio_x[3:1] : s1_pass.ratio_y[3:1];
+    ceil_bias = {ratio_t[3] | ratio_t[2], ratio_t[3] | ratio_t[1]};
+    for (int side = 0; side < 2; side++) begin
+      other_product  = s1_pass.t_is_x ? y_real_product[side] : x_real_product[side];
+      other_part     = s1_pass.t_is_x ? y_real_part[side] : x_real_part[side];
+      strat_level    = s1_t_is_a ? ((side == 0) ? s1_real.bid : s1_real.offer)
+                                 : ((side == 0) ? s1_real.offer : s1_real.bid);
+      work.numerator = 35'(other_product)
+                     + (35'(strat_level.price) ^ {35{!s1_t_is_a}}) + 35'(!s1_t_is_a)
+                     + ((side == 1) ? 35'(ceil_bias) : 35'sd0);
+      work.limit     = min_of(strat_level.qty, other_part);
+      if (s1_pass.t_is_x) begin
+        work.best_price   = x_implied_price[side];
+        work.best_qty     = x_implied_qty[side];
+        work.same_source  = x_same_source[side];
+        work.lower_source = x_lower_source[side];
+      end else begin
+        work.best_price   = y_implied[side].level.price;
+        work.best_qty     = y_implied[side].level.qty;
+        work.same_source  = y_implied[side].source == own_id;
+        work.lower_source = own_id < y_implied[side].source;
+      end
+      work_next[side] = work;
+    end
+  end
+
+  // S2 registers
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      s2_index   <= s1_pass.index;
+      s2_quoting <= s1_pass.quoting;
+      s2_update  <= s1_pass.update;
+      s2_x_is_a  <= s1_pass.x_is_a;
+      s2_t_is_a  <= s1_t_is_a;
+      s2_enable  <= s1_pass.enable;
+      s2_ratio_t <= s1_pass.t_is_x ? s1_pass.ratio_x : s1_pass.ratio_y;
+      s2_leg_t   <= s1_pass.t_is_x ? s1_pass.leg_x : s1_pass.leg_y;
+      s2_leg_o   <= s1_pass.t_is_x ? s1_pass.leg_y : s1_pass.leg_x;
+      s2_real    <= s1_real;
+      s2_out     <= {book_rdata.out_offer, book_rdata.out_bid};
+      s2_combo_n <= ~combo_next;
+      s2_work    <= work_next;
+    end
+  end
+
+  // S2 control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // S2: best side, change detection, candidate filter
+  //----------------------------------------------------------------------------
+
+  out_level_t [1:0]  framed;
+  out_level_t [1:0]  winner;
+  logic [1:0]        changed;
+  logic              write_back;
+
+  // Ties between the first generation and either second-generation
+  // combination go to the first, which is the lower generation.
+  always_comb begin
+    combination_t  both_real;
+    combination_t  x_implied_combo;
+    combination_t  y_implied_combo;
+    logic [55:0]   both_real_key;
+    logic [55:0]   x_implied_key;
+    logic [55:0]   y_implied_key;
+    logic          first_wins;
+    logic          second_wins;
+    logic          third_wins;
+    logic          lower;
+    out_level_t    level;
+    logic          empty;
+    logic          same;
+    logic          direct;
+    logic          negated;
+
+    // Best combination in the frame
+    for (int side = 0; side < 2; side++) begin
+      both_real       = ~s2_combo_n[3*side];
+      x_implied_combo = ~s2_combo_n[3*side+1];
+      y_implied_combo = ~s2_combo_n[3*side+2];
+      lower           = side == 1;
+      both_real_key   = order_key(both_real, lower);
+      x_implied_key   = order_key(x_implied_combo, lower);
+      y_implied_key   = order_key(y_implied_combo, lower);
+      first_wins      = both_real.valid && x_implied_key <= both_real_key && y_implied_key <= both_real_key;
+      second_wins     = !first_wins && x_implied_combo.valid && y_implied_key <= x_implied_key;
+      third_wins      = !first_wins && !second_wins && y_implied_combo.valid;
+      framed[side]    = ({2'd1, both_real.qty, both_real.price[31:0]}
+                         & {$bits(out_level_t){first_wins}})
+                      | ({2'd2, x_implied_combo.qty, x_implied_combo.price[31:0]}
+                         & {$bits(out_level_t){second_wins}})
+                      | ({2'd2, y_implied_combo.qty, y_implied_combo.price[31:0]}
+                         & {$bits(out_level_t){third_wins}});
+    end
+
+    // Sides of the strategy
+    for (int side = 0; side < 2; side++) begin
+      level             = framed[1-side];
+      level.level.price = negate(level.level.price);
+      winner[side]      = s2_x_is_a ? framed[side] : level;
+    end
+
+    // The change test takes the frame's winner before negation. A negated
+    // price equals the stored one when their sum is zero, which is tested
+    // without a carry chain. Two empty sides are equal whatever their other
+    // fields, because the clear sweep writes only the quantities.
+    for (int side = 0; side < 2; side++) begin
+      level   = s2_x_is_a ? framed[side] : framed[1-side];
+      empty   = level.generation == 2'd0 && s2_out[side].level.qty == '0;
+      same    = level.generation == s2_out[side].generation && level.level.qty == s2_out[side].level.qty;
+      direct  = level.level.price == s2_out[side].level.price;
+      negated = (level.level.price ^ s2_out[side].level.price)
+             == ((level.level.price | s2_out[side].level.price) << 1);
+      changed[side] = s2_valid && s2_quoting
+                   && !(empty || (same && ((direct && s2_x_is_a) || (negated && !s2_x_is_a))));
+    end
+    write_back = s2_valid && s2_quoting && (changed != 2'b00 || s2_update);
+  end
+
+  // Output and write-back registers hold inverted data, so that each flop's
+  // inverting output drives the port or the macro pin without an inverter.
+  lane_quote_t [1:0]  quote_n;
+
+  always_ff @(posedge clk) begin
+    if (s2_valid) begin
+      quote_n[0] <= ~(changed[0] ? {winner[0].generation, 1'b0, s2_index, winner[0].level}
+                                 : {winner[1].generation, 1'b1, s2_index, winner[1].level});
+      quote_n[1] <= ~{winner[1].generation, 1'b1, s2_index, winner[1].level};
+    end
+    if (write_back) begin
+      wb_real_n <= ~s2_real;
+      wb_bid_n  <= ~winner[0];
+    end
+  end
+
+  assign quote = ~quote_n;
+
+  // Quote valids and change pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quote_valid  <= 2'b00;
+      wb_valid     <= 1'b0;
+      eval_changed <= 1'b0;
+    end else begin
+      quote_valid  <= {changed[0] && changed[1], changed[0] || changed[1]};
+      wb_valid     <= write_back || (wb_valid && !wb_write);
+      eval_changed <= changed != 2'b00;
+    end
+  end
+
+  // Candidate prices and quantities
+  wire [1:0][34:0]  candidate_quotient;
+  level_t [1:0]     candidate_level;
+  logic [1:0]       present;
+  logic [1:0]       guard;
+  logic [1:0]       forward;
+
+  for (genvar side = 0; side < 2; side++) begin : g_quotient
+    ipe_ratio_divide #(
+      .WIDTH  (35),
+      .SIGNED (1'b1)
+    ) u_price (
+      .value    (s2_work[side].numerator),
+      .ratio    (s2_ratio_t),
+      .quotient (candidate_quotient[side])
+    );
+  end
+
+  // A candidate goes on if it can change the best of its leg and side as the
+  // leg copy holds it, or if the stale-copy guard names its source.
+  always_comb begin
+    candidate_work_t    work;
+    logic signed [3:0]  high;
+    logic signed [3:0]  ratio;
+    logic               in_range;
+    logic [23:0]        product;
+    logic               best_present;
+    logic               price_above;
+    logic               price_equal;
+    logic               price_below;
+    logic               better;
+    logic               differs;
+    for (int side = 0; side < 2; side++) begin
+      work         = s2_work[side];
+      ratio        = {1'b0, s2_ratio_t[3], s2_ratio_t[2] | s2_ratio_t[1], s2_ratio_t[2] | s2_ratio_t[0]};
+      high         = work.numerator[34:31];
+      in_range     = high >= -ratio && high < ratio;
+      product      = qty_times_ratio(work.limit, s2_ratio_t);
+      present[side]               = s2_enable && work.limit != '0 && in_range;
+      candidate_level[side].qty   = (product > 24'(QTY_MAX)) ? QTY_MAX : product[QTY_W-1:0];
+      candidate_level[side].price = price_t'(candidate_quotient[side]);
+
+      best_present = work.best_qty != '0;
+      price_equal  = candidate_level[side].price == work.best_price;
+      price_above  = candidate_level[side].price > work.best_price;
+      price_below  = !price_above && !price_equal;
+      better       = !best_present
+                  || ((side == 1) ? price_below : price_above)
+                  || (price_equal && (candidate_level[side].qty > work.best_qty
+                                      || (candidate_level[side].qty == work.best_qty && work.lower_source)));
+      differs      = !price_equal || candidate_level[side].qty != work.best_qty;
+      forward[side] = s2_valid && (guard[side]
+                   || (work.same_source && best_present && (!present[side] || differs))
+                   || (present[side] && better));
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Quote credits
+  //----------------------------------------------------------------------------
+
+  // An evaluation holds two quote credits from its X read, so its quotes
+  // always leave together in the cycle after S2. Returned credits count in
+  // the cycle they arrive.
+  logic [1:0] quotes_unused;
+
+  // Quote credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quote_free    <= CREDIT_W'(QUOTE_DEPTH);
+      quote_return  <= '0;
+      quotes_unused <= '0;
+    end else begin
+      quote_return  <= quote_credit;
+      quotes_unused <= (s2_valid && s2_quoting) ? 2'(!changed[0]) + 2'(!changed[1]) : 2'd0;
+      quote_free    <= quote_free
+                     - ((read_x && quoting) ? CREDIT_W'(2) : CREDIT_W'(0))
+                     + CREDIT_W'(quotes_unused) + CREDIT_W'(quote_return);
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Candidate output
+  //----------------------------------------------------------------------------
+
+  // Every pass holds two candidate credits from its X read, so its
+  // candidates leave together in the cycle after S2. Returned credits are
+  // counted two cycles late, when the broadcast that a decision caused is in
+  // the leg copy and the walk register.
+  candidate_t [1:0]    candidate_n;
+  logic [1:0]          cands_unused;
+  logic [CREDIT_W-1:0] outstanding;
+  logic                sent_t_is_a;
+
+  // Candidate registers
+  always_ff @(posedge clk) begin
+    candidate_n[0] <= ~{1'b0, s2_leg_t, s2_leg_o, s2_index,
+                        candidate_level[0].qty & {QTY_W{present[0]}}, candidate_level[0].price};
+    candidate_n[1] <= ~{1'b1, s2_leg_t, s2_leg_o, s2_index,
+                        candidate_level[1].qty & {QTY_W{present[1]}}, candidate_level[1].price};
+    sent_t_is_a    <= s2_t_is_a;
+  end
+
+  assign candidate = ~candidate_n;
+
+  // Candidate valids and credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid  <= 2'b00;
+      candidate_free   <= CREDIT_W'(CANDIDATE_DEPTH);
+      candidate_return <= '0;
+      cands_unused     <= '0;
+      outstanding      <= '0;
+    end else begin
+      candidate_valid  <= forward;
+      candidate_return <= {candidate_return[0], candidate_credit};
+      cands_unused     <= s2_valid ? 2'(!forward[0]) + 2'(!forward[1]) : 2'd0;
+      candidate_free   <= candidate_free
+                        - (read_x ? CREDIT_W'(2) : CREDIT_W'(0))
+                        + CREDIT_W'(cands_unused) + CREDIT_W'(candidate_return[1]);
+      outstanding      <= outstanding + CREDIT_W'(candidate_valid[0]) + CREDIT_W'(candidate_valid[1])
+                        - CREDIT_W'(candidate_return[1]);
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Stale-copy guard
+  //----------------------------------------------------------------------------
+
+  // An entry names a strategy, leg and side whose candidate was sent and not
+  // yet answered. It is written from the output registers, which is in time
+  // because an evaluation of the same strategy reaches S2 at least three
+  // cycles later. Credits come back in any order, so the entries are cleared
+  // together once every sent candidate is settled and every pass then in
+  // flight, which may hold an older leg copy, has passed S2. An overflow
+  // guards every candidate until then.
+  localparam int GUARD_W  = $clog2(GUARD_DEPTH + 1);
+  localparam int GUARD_AW = $clog2(GUARD_DEPTH);
+
+  logic [GUARD_DEPTH-1:0]  guard_valid;
+  logic [INDEX_W-1:0]      guard_index [GUARD_DEPTH];
+  logic [3:0]              guard_mask [GUARD_DEPTH];
+  logic                    guard_overflow;
+  logic [GUARD_W-1:0]      guard_count;
+  logic [2:0]              in_flight;
+  logic [2:0]              in_flight_next;
+  logic [2:0]              drain;
+  logic                    unsettled;
+  logic                    guard_clear;
+  logic [3:0]              sent_mask;
+
+  // Match, new entry and drain count
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      guard[side] = guard_overflow;
+      for (int i = 0; i < GUARD_DEPTH; i++) begin
+        if (guard_valid[i] && guard_index[i] == s2_index
+            && guard_mask[i][{s2_t_is_a, 1'(side)}]) begin
+          guard[side] = 1'b1;
+        end
+      end
+    end
+    sent_mask                       = '0;
+    sent_mask[{sent_t_is_a, 1'b0}]  = candidate_valid[0];
+    sent_mask[{sent_t_is_a, 1'b1}]  = candidate_valid[1];
+    in_flight_next = in_flight + 3'(read_x) - 3'(s2_valid);
+    unsettled      = outstanding != '0 || candidate_valid != 2'b00;
+    guard_clear    = !unsettled && drain == '0;
+  end
+
+  // Entries
+  always_ff @(posedge clk) begin
+    if (candidate_valid != 2'b00 && guard_count < GUARD_W'(GUARD_DEPTH)) begin
+      guard_index[guard_count[GUARD_AW-1:0]] <= candidate[0].index;
+      guard_mask[guard_count[GUARD_AW-1:0]]  <= sent_mask;
+    end
+  end
+
+  // Passes in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_flight <= '0;
+      drain     <= '0;
+    end else begin
+      in_flight <= in_flight_next;
+      if (unsettled) begin
+        drain <= in_flight_next;
+      end else if (drain != '0 && s2_valid) begin
+        drain <= drain - 3'd1;
+      end
+    end
+  end
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (rst || guard_clear) begin
+      guard_valid    <= '0;
+      guard_count    <= '0;
+      guard_overflow <= 1'b0;
+    end else if (candidate_valid != 2'b00) begin
+      if (guard_count < GUARD_W'(GUARD_DEPTH)) begin
+        guard_valid[guard_count[GUARD_AW-1:0]] <= 1'b1;
+        guard_count                            <= guard_count + GUARD_W'(1);
+      end else begin
+        guard_overflow <= 1'b1;
+      end
     end
   end
 
@@ -564,10 +1213,6 @@ module ipe_lane
   // Memories
   //----------------------------------------------------------------------------
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  strat_def_t          def_rdata;
-  strat_record_t       book_rdata;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                def_ce;
   logic                def_we;
   logic [INDEX_W-1:0]  def_addr;
@@ -580,70 +1225,55 @@ module ipe_lane
   logic                leg_we;
   logic [LEG_W-1:0]    leg_addr;
   leg_record_t         leg_wdata;
-  logic [LEG_W-1:0]    first_leg;
-  logic                second_read;
 
   // Definition port
   always_comb begin
-    def_ce    = clearing || def_valid || issue_ready;
-    def_we    = clearing || def_valid;
-    def_addr  = clearing ? clear_addr : (def_valid ? def_index : head.index);
-    def_wdata = clearing ? strat_def_t'(0) : def_data;
+    def_ce           = clearing || def_valid || issue;
+    def_we           = clearing || def_valid;
+    def_addr         = clearing ? clear_addr : (def_valid ? def_index : issue_index);
+    def_wdata        = def_data;
+    def_wdata.enable = def_data.enable && !clearing;
   end
 
-  // Book port
+  // Book port. The clear sweep writes only the quantities, since an empty
+  // level's other fields have no meaning.
   always_comb begin
-    book_ce    = clearing || write_back || issue_ready;
-    book_we    = clearing || write_back;
-    book_addr  = clearing ? clear_addr : (write_back ? s2_index : head.index);
-    book_wdata = '0;
-    if (!clearing) begin
-      book_wdata.real_book = s2_real;
-      book_wdata.out_bid   = winner[0];
-      book_wdata.out_offer = winner[1];
+    book_ce              = clearing || wb_write || book_read;
+    book_we              = clearing || wb_write;
+    book_addr            = clearing ? clear_addr : (wb_write ? quote[1].index : a_pass.index);
+    book_wdata           = '0;
+    book_wdata.real_book = ~wb_real_n;
+    book_wdata.out_bid   = ~wb_bid_n;
+    book_wdata.out_offer = {quote[1].generation, quote[1].level};
+    if (clearing) begin
+      book_wdata.real_book.bid.qty   = '0;
+      book_wdata.real_book.offer.qty = '0;
+      book_wdata.out_bid.level.qty   = '0;
+      book_wdata.out_offer.level.qty = '0;
     end
   end
 
-  // Leg-copy port. The first leg address is taken from the definition
-  // macro's output through a 6-bit compare and a 2:1 mux, because a register
-  // there would add a cycle to every evaluation.
+  // Leg-copy port. The merge write takes its real half straight from the
+  // macro output of the read in the previous cycle.
   always_comb begin
-    if (p1_update) begin
-      first_leg = def_rdata.leg_a;
-    end else begin
-      first_leg = (def_rdata.leg_a == p1_walk_leg) ? def_rdata.leg_b : def_rdata.leg_a;
-    end
-    second_read = p2_valid && p2_wait && !port_busy_now;
-
-    // The merge write takes its real half straight from the macro output of
-    // the read in the previous cycle, through one AND-OR level only.
-    leg_ce              = 1'b1;
-    leg_we              = 1'b0;
-    leg_addr            = first_leg;
+    leg_ce              = clearing || arrival || merge_write || read_x || read_y;
+    leg_we              = clearing || full_write || merge_write;
     leg_wdata           = '0;
-    leg_wdata.implied   = (arrival_view.implied & {$bits(implied_book_t){whole_write}})
-                        | (merge_half & {$bits(implied_book_t){merge_write}});
-    leg_wdata.real_book = (arrival_view.real_book & {$bits(book_t){whole_write}})
+    leg_wdata.implied   = arrival_view.implied;
+    if (clearing) begin
+      leg_wdata.implied.bid.level.qty   = '0;
+      leg_wdata.implied.offer.level.qty = '0;
+    end
+    leg_wdata.real_book = (arrival_view.real_book & {$bits(book_t){full_write}})
                         | (leg_rdata.real_book & {$bits(book_t){merge_write}});
     if (clearing) begin
-      leg_we   = 1'b1;
       leg_addr = clear_addr[LEG_W-1:0];
-    end else if (whole_write) begin
-      leg_we   = 1'b1;
+    end else if (arrival || merge_write) begin
       leg_addr = arrival_leg;
-    end else if (half_read) begin
-      leg_addr = arrival_leg;
-    end else if (merge_write) begin
-      leg_we   = 1'b1;
-      leg_addr = merge_leg;
-    end else if (second_read) begin
-      leg_addr = p2_def.leg_b;
-    end else if (p1_valid) begin
-      leg_addr = first_leg;
-    end else if (issue_ready && !head.strat_update && !hit) begin
-      leg_addr = head.walk_leg;
+    end else if (read_y) begin
+      leg_addr = cur_leg_y;
     end else begin
-      leg_ce = 1'b0;
+      leg_addr = cur_leg_x;
     end
   end
 
@@ -675,655 +1305,30 @@ module ipe_lane
   );
 
   //----------------------------------------------------------------------------
-  // Definition and book stage
+  // Hub rules
   //----------------------------------------------------------------------------
 
-  logic  s1_load;
-
-  always_comb begin
-    s1_load = p2_valid && (!p2_update || p2_tail);
-  end
-
-  // Stage 2 forwards its sides to every younger evaluation of the same
-  // strategy, changed or not, since an unchanged winner equals the stored
-  // word. The match is found a cycle ahead, so the selects are registers.
-  logic                p2_take_winner;
-  logic                p2_take_ram;
-  logic                s1_take_winner;
-  logic                s1_take_p2;
-  logic                s2_take_winner;
-  logic                s2_take_s1;
-  logic                next_first_pass;
-  logic                p2_next_valid;
-  logic                p2_next_update;
-  logic [INDEX_W-1:0]  p2_next_index;
-  logic                s1_next_load;
-  logic                s1_next_valid;
-  logic [INDEX_W-1:0]  s1_next_index;
-
-  // Occupants of the next cycle
-  always_comb begin
-    next_first_pass = s1_valid && !s1_second;
-    p2_next_valid   = p1_valid || (p2_valid && !s1_load);
-    p2_next_update  = p1_valid ? p1_update : p2_update;
-    p2_next_index   = p1_valid ? p1_index : p2_index;
-    s1_next_load    = p2_next_valid && (!p2_next_update || second_read);
-    s1_next_valid   = s1_load || (s1_valid && s1_update && !s1_second);
-    s1_next_index   = s1_load ? p2_index : s1_index;
-  end
-
-  // Forwarding selects
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      p2_take_winner <= 1'b0;
-      p2_take_ram    <= 1'b0;
-      s1_take_winner <= 1'b0;
-      s1_take_p2     <= 1'b0;
-      s2_take_winner <= 1'b0;
-      s2_take_s1     <= 1'b0;
-    end else begin
-      p2_take_winner <= next_first_pass && s1_index == (issue ? head.index : p2_index)
-                     && (issue || (p2_valid && !s1_load));
-      p2_take_ram    <= issue && !(next_first_pass && s1_index == head.index);
-      s1_take_winner <= s1_next_load && next_first_pass && s1_index == p2_next_index;
-      s1_take_p2     <= s1_next_load && !(next_first_pass && s1_index == p2_next_index);
-      s2_take_winner <= s1_next_valid && next_first_pass && s1_index == s1_next_index;
-      s2_take_s1     <= s1_next_valid && !(next_first_pass && s1_index == s1_next_index);
-    end
-  end
-
-  // P2 registers
-  always_ff @(posedge clk) begin
-    if (p1_valid) begin
-      p2_update <= p1_update;
-      p2_index  <= p1_index;
-      p2_x_is_a <= p1_update || def_rdata.leg_a != p1_walk_leg;
-      p2_t_is_x <= p1_update || !p1_rescan;
-      p2_def    <= {def_rdata.leg_a, def_rdata.leg_b, def_rdata.ratio_a_m1, def_rdata.ratio_b_m1,
-                    def_rdata.enable, def_rdata.qty_cap};
-      p2_real   <= (head_book & {$bits(book_t){p1_update}})
-                 | (book_rdata.real_book & {$bits(book_t){p1_walk}});
-    end
-    if (p2_take_winner || p2_take_ram) begin
-      p2_out <= (winner & {$bits(p2_out){p2_take_winner}})
-              | ({book_rdata.out_offer, book_rdata.out_bid} & {$bits(p2_out){p2_take_ram}});
-    end
-    if (p2_valid && p2_first) begin
-      first_view <= {leg_rdata.implied, leg_rdata.real_book};
-    end
-  end
-
-  // P2 control
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      p2_valid <= 1'b0;
-      p2_first <= 1'b0;
-      p2_wait  <= 1'b0;
-      p2_tail  <= 1'b0;
-    end else begin
-      p2_valid <= p1_valid || (p2_valid && !s1_load);
-      p2_first <= p1_valid;
-      p2_wait  <= p1_valid ? p1_update : (p2_wait && !second_read);
-      p2_tail  <= second_read;
-    end
-  end
-
-  // One-hot ratios
-  logic [3:0]  ratio_a;
-  logic [3:0]  ratio_b;
-  logic        load_t_is_a;
-
-  always_comb begin
-    ratio_a     = ratio_onehot(p2_def.ratio_a_m1);
-    ratio_b     = ratio_onehot(p2_def.ratio_b_m1);
-    load_t_is_a = p2_t_is_x == p2_x_is_a;
-  end
-
-  // S1 registers. The second pass of a strategy update swaps the legs.
-  always_ff @(posedge clk) begin
-    if (s1_load) begin
-      s1_update  <= p2_update;
-      s1_index   <= p2_index;
-      s1_x_is_a  <= p2_x_is_a;
-      s1_x_is_b  <= !p2_x_is_a;
-      s1_t_is_x  <= p2_t_is_x;
-      s1_t_is_y  <= !p2_t_is_x;
-      s1_t_is_a  <= load_t_is_a;
-      s1_t_is_b  <= !load_t_is_a;
-      s1_ratio_x <= p2_x_is_a ? ratio_a : ratio_b;
-      s1_ratio_y <= p2_x_is_a ? ratio_b : ratio_a;
-      s1_ratio_t <= load_t_is_a ? ratio_a : ratio_b;
-      s1_ratio_o <= load_t_is_a ? ratio_b : ratio_a;
-      s1_leg_x   <= p2_x_is_a ? p2_def.leg_a : p2_def.leg_b;
-      s1_leg_y   <= p2_x_is_a ? p2_def.leg_b : p2_def.leg_a;
-      s1_enable  <= p2_def.enable;
-      s1_qty_cap <= p2_def.qty_cap;
-      s1_real    <= p2_real;
-      s1_out     <= (winner & {$bits(s1_out){s1_take_winner}})
-                  | (p2_out & {$bits(s1_out){s1_take_p2}});
-    end else if (s1_valid && s1_update) begin
-      s1_t_is_x  <= !s1_t_is_x;
-      s1_t_is_y  <= !s1_t_is_y;
-      s1_t_is_a  <= !s1_t_is_a;
-      s1_t_is_b  <= !s1_t_is_b;
-      s1_ratio_t <= s1_ratio_o;
-      s1_ratio_o <= s1_ratio_t;
-    end
-  end
-
-  // S1 control
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid  <= 1'b0;
-      s1_second <= 1'b0;
-    end else begin
-      s1_valid  <= s1_load || (s1_valid && s1_update && !s1_second);
-      s1_second <= !s1_load && s1_valid && s1_update && !s1_second;
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Stage 1: sums, quantity limits, candidate numerators
-  //----------------------------------------------------------------------------
-
-  // The first-read leg is X and the walk register holds Y. When X is leg B,
-  // the sums are the strategy's sides negated and swapped.
-  level_t [1:0]         x_real;
-  level_t [1:0]         y_real;
-  implied_level_t [1:0] x_implied;
-  implied_level_t [1:0] y_implied;
-  level_t [1:0]         s_real;
-  qty_t [1:0]           x_real_qty;
-  qty_t [1:0]           x_implied_qty;
-  qty_t [1:0]           y_real_qty;
-  qty_t [1:0]           y_implied_qty;
-  wire qty_t [1:0]      x_real_part;
-  wire qty_t [1:0]      x_implied_part;
-  wire qty_t [1:0]      y_real_part;
-  wire qty_t [1:0]      y_implied_part;
-
-  // Levels of both legs and the strategy
-  always_comb begin
-    x_real[0]    = first_view.real_book.bid;
-    x_real[1]    = first_view.real_book.offer;
-    y_real[0]    = walk_view.real_book.bid;
-    y_real[1]    = walk_view.real_book.offer;
-    x_implied[0] = first_view.implied.bid;
-    x_implied[1] = first_view.implied.offer;
-    y_implied[0] = walk_view.implied.bid;
-    y_implied[1] = walk_view.implied.offer;
-    s_real[0]    = s1_real.bid;
-    s_real[1]    = s1_real.offer;
-    for (int side = 0; side < 2; side++) begin
-      x_real_qty[side]    = x_real[side].qty;
-      x_implied_qty[side] = x_implied[side].level.qty;
-      y_real_qty[side]    = y_real[side].qty;
-      y_implied_qty[side] = y_implied[side].level.qty;
-    end
-  end
-
-  // Leg quantities over the leg ratio
-  for (genvar side = 0; side < 2; side++) begin : g_part
-    ipe_ratio_divide #(
-      .WIDTH  (QTY_W),
-      .SIGNED (1'b0)
-    ) u_x_real (
-      .value    (x_real_qty[side]),
-      .ratio    (s1_ratio_x),
-      .quotient (x_real_part[side])
-    );
-
-    ipe_ratio_divide #(
-      .WIDTH  (QTY_W),
-      .SIGNED (1'b0)
-    ) u_x_implied (
-      .value    (x_implied_qty[side]),
-      .ratio    (s1_ratio_x),
-      .quotient (x_implied_part[side])
-    );
-
-    ipe_ratio_divide #(
-      .WIDTH  (QTY_W),
-      .SIGNED (1'b0)
-    ) u_y_real (
-      .value    (y_real_qty[side]),
-      .ratio    (s1_ratio_y),
-      .quotient (y_real_part[side])
-    );
-
-    ipe_ratio_divide #(
-      .WIDTH  (QTY_W),
-      .SIGNED (1'b0)
-    ) u_y_implied (
-      .value    (y_implied_qty[side]),
-      .ratio    (s1_ratio_y),
-      .quotient (y_implied_part[side])
-    );
-  end
-
-  // Implied-out combinations
-  combination_t [5:0]  combo_next;
-
-  always_comb begin
-    price_t              price_x [3];
-    price_t              price_y [3];
-    qty_t                part_x [3];
-    qty_t                part_y [3];
-    logic                usable [3];
-    logic signed [35:0]  sum;
-    qty_t                qty;
-    combination_t        combo;
-    // Per side: both real, X implied with Y real, X real with Y implied
-    for (int side = 0; side < 2; side++) begin
-      price_x[0] = x_real[side].price;
-      part_x[0]  = min_of(x_real_part[side], s1_qty_cap);
-      price_y[0] = y_real[1-side].price;
-      part_y[0]  = y_real_part[1-side];
-      usable[0]  = 1'b1;
-      price_x[1] = x_implied[side].level.price;
-      part_x[1]  = min_of(x_implied_part[side], s1_qty_cap);
-      price_y[1] = price_y[0];
-      part_y[1]  = part_y[0];
-      usable[1]  = x_implied[side].origin != s1_leg_y;
-      price_x[2] = price_x[0];
-      part_x[2]  = part_x[0];
-      price_y[2] = y_implied[1-side].level.price;
-      part_y[2]  = y_implied_part[1-side];
-      usable[2]  = y_implied[1-side].origin != s1_leg_x;
-
-      // Sum, quantity and validity
-      for (int k = 0; k < 3; k++) begin
-        sum = ratio_first(price_x[k], s1_ratio_x) + ratio_second(price_x[k], s1_ratio_x[2])
-            - ratio_first(price_y[k], s1_ratio_y) - ratio_second(price_y[k], s1_ratio_y[2]);
-        qty = min_of(part_x[k], part_y[k]);
-        combo.valid = s1_enable && usable[k] && qty != '0 && fits_frame(sum, s1_x_is_b);
-        combo.price = sum[32:0];
-        combo.qty   = qty;
-        combo_next[3*side+k] = combo;
-      end
-    end
-  end
-
-  // Candidates for leg T, divided in stage 2. The numerator is the other
-  // leg's real price times its ratio, plus the strategy's price when T is A
-  // or minus it when T is B.
-  candidate_work_t [1:0] work_next;
-
-  always_comb begin
-    price_t              other_price;
-    qty_t                other_part;
-    level_t              strat_level;
-    level_t              best;
-    logic [STRAT_W-1:0]  best_source;
-    logic [STRAT_W-1:0]  own_id;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [35:0]  numerator;
-    /* verilator lint_on UNUSEDSIGNAL */
-    candidate_work_t     work;
-    logic [1:0]          ceil_bias;
-    own_id     = {LANE_ID, s1_index};
-    ceil_bias  = {s1_ratio_t[3] | s1_ratio_t[2], s1_ratio_t[3] | s1_ratio_t[1]};
-    for (int side = 0; side < 2; side++) begin
-      other_price = (y_real[side].price & {32{s1_t_is_x}}) | (x_real[side].price & {32{s1_t_is_y}});
-      other_part  = (y_real_part[side] & {QTY_W{s1_t_is_x}}) | (x_real_part[side] & {QTY_W{s1_t_is_y}});
-      strat_level = (s_real[side] & {$bits(level_t){s1_t_is_a}})
-                  | (s_real[1-side] & {$bits(level_t){s1_t_is_b}});
-      best        = (x_implied[side].level & {$bits(level_t){s1_t_is_x}})
-                  | (y_implied[side].level & {$bits(level_t){s1_t_is_y}});
-      best_source = (x_implied[side].source & {STRAT_W{s1_t_is_x}})
-                  | (y_implied[side].source & {STRAT_W{s1_t_is_y}});
-      numerator   = ratio_first(other_price, s1_ratio_o) + ratio_second(other_price, s1_ratio_o[2])
-                  + (36'(strat_level.price) ^ {36{s1_t_is_b}}) + 36'(s1_t_is_b)
-                  + ((side == 1) ? 36'(ceil_bias) : 36'sd0);
-      work.numerator    = numerator[34:0];
-      work.limit        = min_of(strat_level.qty, other_part);
-      work.best_price   = best.price;
-      work.best_qty     = best.qty;
-      work.same_source  = best_source == own_id;
-      work.lower_source = own_id < best_source;
-      work_next[side]   = work;
-    end
-  end
-
-  // S2 registers
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_update  <= s1_update;
-      s2_index   <= s1_index;
-      s2_x_is_a  <= s1_x_is_a;
-      s2_x_is_b  <= s1_x_is_b;
-      s2_t_is_a  <= s1_t_is_a;
-      s2_enable  <= s1_enable;
-      s2_ratio_t <= s1_ratio_t;
-      s2_leg_t   <= s1_t_is_x ? s1_leg_x : s1_leg_y;
-      s2_leg_o   <= s1_t_is_x ? s1_leg_y : s1_leg_x;
-      s2_real    <= s1_real;
-      s2_out     <= (winner & {$bits(s2_out){s2_take_winner}})
-                  | (s1_out & {$bits(s2_out){s2_take_s1}});
-      s2_combo   <= combo_next;
-      s2_work    <= work_next;
-    end
-  end
-
-  // S2 control
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s2_valid  <= 1'b0;
-      s2_second <= 1'b0;
-    end else begin
-      s2_valid  <= s1_valid;
-      s2_second <= s1_second;
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Stage 2: best side, change detection, candidate filter
-  //----------------------------------------------------------------------------
-
-  logic                first_pass;
-  out_level_t [1:0]    framed;
-  logic [1:0]          changed;
-
-  // Ties between the first generation and either second-generation
-  // combination go to the first, which is the lower generation.
-  always_comb begin
-    combination_t  both_real;
-    combination_t  x_implied_combo;
-    combination_t  y_implied_combo;
-    logic          first_wins;
-    logic          second_wins;
-    logic          third_wins;
-    logic          lower;
-    out_level_t    level;
-    logic          same;
-    logic          direct;
-    logic          negated;
-    first_pass = s2_valid && !s2_second;
-
-    // Best combination in the frame
-    for (int side = 0; side < 2; side++) begin
-      both_real       = s2_combo[3*side];
-      x_implied_combo = s2_combo[3*side+1];
-      y_implied_combo = s2_combo[3*side+2];
-      lower           = side == 1;
-      first_wins      = both_real.valid && !ahead(x_implied_combo, both_real, lower)
-                     && !ahead(y_implied_combo, both_real, lower);
-      second_wins     = !first_wins && x_implied_combo.valid
-                     && !ahead(y_implied_combo, x_implied_combo, lower);
-      third_wins      = !first_wins && !second_wins && y_implied_combo.valid;
-      framed[side]    = ({2'd1, both_real.qty, both_real.price[31:0]}
-                         & {$bits(out_level_t){first_wins}})
-                      | ({2'd2, x_implied_combo.qty, x_implied_combo.price[31:0]}
-                         & {$bits(out_level_t){second_wins}})
-                      | ({2'd2, y_implied_combo.qty, y_implied_combo.price[31:0]}
-                         & {$bits(out_level_t){third_wins}});
-    end
-
-    // Sides of the strategy
-    for (int side = 0; side < 2; side++) begin
-      level             = framed[1-side];
-      level.level.price = -level.level.price;
-      winner[side]      = (framed[side] & {$bits(out_level_t){s2_x_is_a}})
-                        | (level & {$bits(out_level_t){s2_x_is_b}});
-    end
-
-    // The change test takes the frame's winner before negation. A negated
-    // price equals the stored one when their sum is zero, which is tested
-    // without a carry chain.
-    for (int side = 0; side < 2; side++) begin
-      level   = s2_x_is_a ? framed[side] : framed[1-side];
-      same    = level.generation == s2_out[side].generation && level.level.qty == s2_out[side].level.qty;
-      direct  = level.level.price == s2_out[side].level.price;
-      negated = (level.level.price ^ s2_out[side].level.price)
-             == ((level.level.price | s2_out[side].level.price) << 1);
-      changed[side] = first_pass && !(same && ((direct && s2_x_is_a) || (negated && s2_x_is_b)));
-    end
-  end
-
-  // Candidate prices
-  logic [1:0][34:0]    candidate_numerator;
-  wire [1:0][34:0]     candidate_quotient;
-  logic [1:0]          guard;
-  logic [1:0]          forward;
-  level_t [1:0]        candidate_level;
-
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      candidate_numerator[side] = s2_work[side].numerator;
-    end
-  end
-
-  for (genvar side = 0; side < 2; side++) begin : g_quotient
-    ipe_ratio_divide #(
-      .WIDTH  (35),
-      .SIGNED (1'b1)
-    ) u_price (
-      .value    (candidate_numerator[side]),
-      .ratio    (s2_ratio_t),
-      .quotient (candidate_quotient[side])
-    );
-  end
-
-  // Candidate filter
-  always_comb begin
-    candidate_work_t     work;
-    price_t              quotient;
-    logic signed [3:0]   high;
-    logic signed [3:0]   ratio;
-    logic                in_range;
-    logic                present;
-    logic [23:0]         product;
-    qty_t                qty;
-    logic                best_present;
-    logic                price_above;
-    logic                price_equal;
-    logic                price_below;
-    logic                better;
-    logic                differs;
-    for (int side = 0; side < 2; side++) begin
-      work         = s2_work[side];
-      ratio        = {1'b0, s2_ratio_t[3], s2_ratio_t[2] | s2_ratio_t[1],
-                      s2_ratio_t[2] | s2_ratio_t[0]};
-      high         = work.numerator[34:31];
-      in_range     = high >= -ratio && high < ratio;
-      present      = s2_enable && work.limit != '0 && in_range;
-      product      = qty_times_ratio(work.limit, s2_ratio_t);
-      qty          = (product > 24'(QTY_MAX)) ? QTY_MAX : product[QTY_W-1:0];
-      quotient     = price_t'(candidate_quotient[side]);
-      best_present = work.best_qty != '0;
-      price_equal  = quotient == work.best_price;
-      price_above  = quotient > work.best_price;
-      price_below  = !price_above && !price_equal;
-      better       = !best_present
-                  || ((side == 1) ? price_below : price_above)
-                  || (price_equal && (qty > work.best_qty || (qty == work.best_qty && work.lower_source)));
-      differs      = !price_equal || qty != work.best_qty;
-      forward[side] = s2_valid && (guard[side]
-                   || (work.same_source && best_present && (!present || differs))
-                   || (present && better));
-      candidate_level[side] = present ? {qty, quotient} : '0;
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Write-back
-  //----------------------------------------------------------------------------
-
-  // Book word written from stage 2
-  assign write_back = first_pass && (changed != 2'b00 || s2_update);
-
-  // Change counter pulse
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      eval_changed <= 1'b0;
-    end else begin
-      eval_changed <= changed != 2'b00;
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Quote output
-  //----------------------------------------------------------------------------
-
-  // Two quote credits are held from issue, so the quotes of an evaluation
-  // always leave together in the cycle after stage 2.
-  logic [1:0] quotes_used;
-
-  always_comb begin
-    quotes_used = 2'(changed[0]) + 2'(changed[1]);
-  end
-
-  // Quote registers
-  always_ff @(posedge clk) begin
-    quote[0] <= changed[0] ? {winner[0].generation, 1'b0, s2_index, winner[0].level}
-                           : {winner[1].generation, 1'b1, s2_index, winner[1].level};
-    quote[1] <= {winner[1].generation, 1'b1, s2_index, winner[1].level};
-  end
-
-  // Quote valids and credits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quote_valid <= 2'b00;
-      quote_free  <= CREDIT_W'(QUOTE_DEPTH);
-    end else begin
-      quote_valid <= {changed[0] && changed[1], changed[0] || changed[1]};
-      quote_free  <= quote_free
-                   - (issue ? CREDIT_W'(2) : CREDIT_W'(0))
-                   + (first_pass ? CREDIT_W'(2) - CREDIT_W'(quotes_used) : CREDIT_W'(0))
-                   + CREDIT_W'(quote_return);
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Candidate output
-  //----------------------------------------------------------------------------
-
-  // Every pass holds two candidate credits from issue, so its candidates
-  // leave in the cycle after stage 2, the bid in slot 0 and the offer in
-  // slot 1.
-  logic [1:0]          emitted;
-  logic [CREDIT_W-1:0] outstanding;
-  logic [CREDIT_W-1:0] reserve;
-
-  // Credit counts
-  always_comb begin
-    emitted = 2'(forward[0]) + 2'(forward[1]);
-    reserve = head.strat_update ? CREDIT_W'(4) : CREDIT_W'(2);
-  end
-
-  // Candidate registers
-  always_ff @(posedge clk) begin
-    candidate[0] <= {1'b0, s2_leg_t, s2_leg_o, s2_index, candidate_level[0]};
-    candidate[1] <= {1'b1, s2_leg_t, s2_leg_o, s2_index, candidate_level[1]};
-  end
-
-  // Candidate valids and credits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      candidate_valid <= 2'b00;
-      candidate_free  <= CREDIT_W'(CANDIDATE_DEPTH);
-      outstanding     <= '0;
-    end else begin
-      candidate_valid <= forward;
-      candidate_free  <= candidate_free
-                       - (issue ? reserve : CREDIT_W'(0))
-                       + (s2_valid ? CREDIT_W'(2) - CREDIT_W'(emitted) : CREDIT_W'(0))
-                       + CREDIT_W'(candidate_return[2]);
-      outstanding     <= outstanding + CREDIT_W'(emitted) - CREDIT_W'(candidate_return[2]);
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Stale-copy guard
-  //----------------------------------------------------------------------------
-
-  // Credits come back in any order, so the entries are cleared together once
-  // every forwarded candidate is settled and every evaluation then in
-  // flight, which may hold an older leg copy, has passed stage 2. An
-  // overflow guards every candidate until then.
-  logic [GUARD_DEPTH-1:0]  guard_valid;
-  logic [INDEX_W-1:0]      guard_index [GUARD_DEPTH];
-  logic [3:0]              guard_mask [GUARD_DEPTH];
-  logic                    guard_overflow;
-  logic [3:0]              guard_count;
-  logic [2:0]              in_flight;
-  logic [2:0]              in_flight_next;
-  logic [2:0]              drain;
-  logic                    finished;
-  logic                    unsettled;
-  logic [3:0]              new_mask;
-
-  // Match and drain count
-  always_comb begin
-    for (int side = 0; side < 2; side++) begin
-      guard[side] = guard_overflow;
-      for (int i = 0; i < GUARD_DEPTH; i++) begin
-        if (guard_valid[i] && guard_index[i] == s2_index
-            && guard_mask[i][{s2_t_is_a, 1'(side)}]) begin
-          guard[side] = 1'b1;
-        end
-      end
-    end
-    new_mask                    = '0;
-    new_mask[{s2_t_is_a, 1'b0}] = forward[0];
-    new_mask[{s2_t_is_a, 1'b1}] = forward[1];
-    finished       = s2_valid && (!s2_update || s2_second);
-    in_flight_next = in_flight + 3'(issue) - 3'(finished);
-    unsettled      = outstanding != '0 || forward != 2'b00;
-  end
-
-  // Entries
-  always_ff @(posedge clk) begin
-    if (forward != 2'b00 && guard_count < 4'(GUARD_DEPTH)) begin
-      guard_index[guard_count[2:0]] <= s2_index;
-      guard_mask[guard_count[2:0]]  <= new_mask;
-    end
-  end
-
-  // Evaluations in flight
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_flight <= '0;
-      drain     <= '0;
-    end else begin
-      in_flight <= in_flight_next;
-      if (unsettled) begin
-        drain <= in_flight_next;
-      end else if (drain != '0 && finished) begin
-        drain <= drain - 3'd1;
-      end
-    end
-  end
-
-  // Valid bits
-  always_ff @(posedge clk) begin
-    if (rst || (!unsettled && drain == '0)) begin
-      guard_valid    <= '0;
-      guard_count    <= '0;
-      guard_overflow <= 1'b0;
-    end else if (forward != 2'b00) begin
-      if (guard_count < 4'(GUARD_DEPTH)) begin
-        guard_valid[guard_count[2:0]] <= 1'b1;
-        guard_count                   <= guard_count + 4'd1;
-      end else begin
-        guard_overflow <= 1'b1;
-      end
-    end
-  end
+  // The schedules above rely on at most one broadcast in two consecutive
+  // cycles and on dispatch entries only against a credit.
+  assert property (@(posedge clk) disable iff (rst) !(broadcast_valid && arrival));
+  assert property (@(posedge clk) disable iff (rst) !(dispatch_valid && used_now == (SLOT_W+1)'(SLOTS)));
 
   //----------------------------------------------------------------------------
   // Idle
   //----------------------------------------------------------------------------
 
+  // Nothing queued, in flight or owed
   always_ff @(posedge clk) begin
     if (rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= !clearing && !transport_valid && queue_count == 3'd0 && !def_valid
-           && !arrival && !full_write && !merge_read && !merge_write
-           && !p1_valid && !p2_valid && !s1_valid && !s2_valid
+      idle <= !clearing && used == '0 && !def_valid && !refresh_valid
+           && !arrival && !merge_write && !l_valid
+           && !a_x && !a_y && !a_full && !a_merge && !a_wait
+           && !s1_valid && !s2_valid && !wb_valid && quotes_unused == 2'b00 && !arrived
            && quote_valid == 2'b00 && candidate_valid == 2'b00
            && quote_free == CREDIT_W'(QUOTE_DEPTH) && candidate_free == CREDIT_W'(CANDIDATE_DEPTH)
+           && cands_unused == 2'b00
            && quote_return == 2'b00 && candidate_return == '0;
     end
   end

@@ -11,6 +11,7 @@ module ipe_leg_rx
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  accept_enable,
+  input  logic                  stop,
 
   input  logic                  leg_in_valid,
   output logic                  leg_in_ready,
@@ -73,7 +74,7 @@ module ipe_leg_rx
       held_valid   <= 2'b00;
       leg_in_ready <= 1'b0;
     end else begin
-      leg_in_ready <= accept_enable && count_next <= 2'd1;
+      leg_in_ready <= !stop && accept_enable && count_next <= 2'd1;
       if (!held_valid[0] || pop) begin
         held_valid[0] <= held_valid[1] || push;
         held_valid[1] <= held_valid[1] && push;
@@ -139,10 +140,11 @@ module ipe_leg_rx
     packet_dropped  = drop;
   end
 
-  // Strategy ingress stops while a configuration write is queued or arriving
+  // Strategy ingress stops while a configuration write is queued. A strategy
+  // update taken in the cycle a write arrives waits in u_strat_rx, and the
+  // write is held until it has left.
   always_comb begin
-    config_held = (push && incoming.kind == PKT_CONFIG)
-               || (held_valid[1] && held[1].kind == PKT_CONFIG)
+    config_held = (held_valid[1] && held[1].kind == PKT_CONFIG)
                || (held_valid[0] && !pop && kind_config);
   end
 

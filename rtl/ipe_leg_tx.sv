@@ -8,6 +8,7 @@ module ipe_leg_tx
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                stop,
 
   input  logic [1:0]          in_quote_valid,
   input  in_quote_t [1:0]     in_quote,
@@ -15,7 +16,7 @@ module ipe_leg_tx
 
   input  logic                status_valid,
   input  logic [DATA_W-1:0]   status_beat,
-  output logic                status_ready,
+  output logic                status_taken,
 
   output logic                leg_out_valid,
   output logic [DATA_W-1:0]   leg_out_data,
@@ -26,19 +27,33 @@ module ipe_leg_tx
   localparam int PTR_W = $clog2(DEPTH);
   localparam int CNT_W = $clog2(DEPTH + 1);
 
+  // Queued quote, without the fields that are constant
+  typedef struct packed {
+    logic              side;
+    logic [LEG_W-1:0]  leg;
+    level_t            level;
+  } entry_t;
+
+  function automatic in_quote_t slot(input entry_t value);
+    in_quote_t result;
+    result            = '0;
+    result.valid      = 1'b1;
+    result.generation = 2'd1;
+    result.side       = value.side;
+    result.leg        = value.leg;
+    result.level      = value.level;
+    return result;
+  endfunction
+
   //----------------------------------------------------------------------------
   // State
   //----------------------------------------------------------------------------
 
-  in_quote_t          store [DEPTH];
+  entry_t             store [DEPTH];
   logic [PTR_W-1:0]   read_ptr;
   logic [PTR_W-1:0]   write_ptr;
   logic [CNT_W-1:0]   count;
-
-  logic               status_held;
-  logic [DATA_W-1:0]  status_data;
   logic               last_was_status;
-
   logic               out_valid;
   logic [DATA_W-1:0]  out_data;
 
@@ -47,19 +62,17 @@ module ipe_leg_tx
   //----------------------------------------------------------------------------
 
   logic [1:0]         push_count;
-  in_quote_t          push_first;
-  in_quote_t          push_second;
-  in_quote_t          head_first;
-  in_quote_t          head_second;
+  entry_t             push_first;
+  entry_t             push_second;
+  entry_t             head_first;
+  entry_t             head_second;
   logic [1:0]         available;
 
   always_comb begin
-    push_count  = 2'd0;
-    if (in_quote_ready) begin
-      push_count = {1'b0, in_quote_valid[0]} + {1'b0, in_quote_valid[1]};
-    end
-    push_first  = in_quote_valid[0] ? in_quote[0] : in_quote[1];
-    push_second = in_quote[1];
+    push_count  = 2'(in_quote_valid[0]) + 2'(in_quote_valid[1]);
+    push_first  = in_quote_valid[0] ? {in_quote[0].side, in_quote[0].leg, in_quote[0].level}
+                                    : {in_quote[1].side, in_quote[1].leg, in_quote[1].level};
+    push_second = {in_quote[1].side, in_quote[1].leg, in_quote[1].level};
 
     head_first  = (count != '0) ? store[read_ptr] : push_first;
     if (count >= CNT_W'(2)) begin
@@ -90,19 +103,20 @@ module ipe_leg_tx
   logic [DATA_W-1:0]  quote_beat;
 
   // A waiting status beat goes ahead of quotes that arrive this cycle, so the
-  // choice depends on registers only and the late quote valid reaches just
-  // the slot contents and out_valid.
+  // choice depends on registers only. The port ready reaches only the output
+  // register enable and the pointer updates.
   always_comb begin
-    out_free    = !out_valid || leg_out_ready;
-    send_status = status_held && (count == '0 || !last_was_status);
-    send_quotes = !send_status && (available != 2'd0);
-    take_count  = (out_free && !send_status) ? available : 2'd0;
+    out_free     = !out_valid || leg_out_ready;
+    send_status  = status_valid && (count == '0 || !last_was_status);
+    send_quotes  = !send_status && (available != 2'd0);
+    take_count   = (out_free && !send_status) ? available : 2'd0;
+    status_taken = out_free && send_status;
 
     quote_beat           = '0;
     quote_beat[159:156]  = PKT_IMPLIED_IN;
-    quote_beat[63:0]     = head_first;
+    quote_beat[63:0]     = slot(head_first);
     if (available == 2'd2) begin
-      quote_beat[127:64] = head_second;
+      quote_beat[127:64] = slot(head_second);
     end
   end
 
@@ -116,7 +130,8 @@ module ipe_leg_tx
 
   // Every accepted quote is written at the tail, even one that leaves at once.
   // The read pointer then skips it, which keeps the queue order without a
-  // separate bypass path.
+  // separate bypass path. The ready to u_leg_best leaves out this cycle's
+  // beat, so that the port ready does not reach it.
   always_ff @(posedge clk) begin
     if (push_count != 2'd0) begin
       store[write_ptr] <= push_first;
@@ -136,29 +151,7 @@ module ipe_leg_tx
       read_ptr       <= read_ptr + PTR_W'(take_count);
       write_ptr      <= write_ptr + PTR_W'(push_count);
       count          <= count_next;
-      in_quote_ready <= count_next <= CNT_W'(DEPTH - 2);
-    end
-  end
-
-  //----------------------------------------------------------------------------
-  // Status buffer
-  //----------------------------------------------------------------------------
-
-  assign status_ready = !status_held;
-
-  always_ff @(posedge clk) begin
-    if (status_valid && status_ready) begin
-      status_data <= status_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      status_held <= 1'b0;
-    end else if (status_valid && status_ready) begin
-      status_held <= 1'b1;
-    end else if (out_free && send_status) begin
-      status_held <= 1'b0;
+      in_quote_ready <= count + CNT_W'(push_count) <= CNT_W'(DEPTH - 2);
     end
   end
 
@@ -168,12 +161,13 @@ module ipe_leg_tx
 
   always_ff @(posedge clk) begin
     if (out_free) begin
-      out_data <= send_status ? status_data : quote_beat;
+      out_data <= send_status ? status_beat : quote_beat;
     end
   end
 
+  // The stop input clears the valid in the cycle after rst_n is sampled low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || stop) begin
       out_valid       <= 1'b0;
       last_was_status <= 1'b0;
     end else if (out_free) begin

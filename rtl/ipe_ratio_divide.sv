@@ -20,18 +20,17 @@ module ipe_ratio_divide #(
 
   logic [2*DIGITS-1:0] dividend;
   logic [2*DIGITS-1:0] third;
-  logic [1:0]          residue [DIGITS];
+  logic [2:0]          residue [DIGITS];
   logic [WIDTH-1:0]    by_three;
   logic [WIDTH-1:0]    by_two;
   logic [WIDTH-1:0]    by_four;
 
-  function automatic logic [1:0] add_mod3(input logic [1:0] a, input logic [1:0] b);
-    logic [2:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    if (sum >= 3'd3) begin
-      sum = sum - 3'd3;
-    end
-    return sum[1:0];
+  // Residues are one-hot (bit k for k mod 3), so a sum of two is one AND-OR
+  // level.
+  function automatic logic [2:0] add_mod3(input logic [2:0] a, input logic [2:0] b);
+    return {(a[0] & b[2]) | (a[1] & b[1]) | (a[2] & b[0]),
+            (a[0] & b[1]) | (a[1] & b[0]) | (a[2] & b[2]),
+            (a[0] & b[0]) | (a[1] & b[2]) | (a[2] & b[1])};
   endfunction
 
   // Offset dividend
@@ -45,8 +44,10 @@ module ipe_ratio_divide #(
   // of the higher digits mod 3. The sums are formed by a Sklansky prefix from
   // the top digit down.
   always_comb begin
+    logic [1:0] digit;
     for (int i = 0; i < DIGITS; i++) begin
-      residue[i] = (dividend[2*i +: 2] == 2'd3) ? 2'd0 : dividend[2*i +: 2];
+      digit      = dividend[2*i +: 2];
+      residue[i] = {digit == 2'd2, digit == 2'd1, digit == 2'd0 || digit == 2'd3};
     end
     for (int level = 0; level < LEVELS; level++) begin
       for (int rank = 0; rank < DIGITS; rank++) begin
@@ -58,12 +59,16 @@ module ipe_ratio_divide #(
     end
   end
 
-  // Quotient digits
+  // Quotient digits of (4 * remainder + digit) / 3
   always_comb begin
-    logic [3:0] partial;
+    logic [2:0] above;
+    logic [1:0] digit;
     for (int i = 0; i < DIGITS; i++) begin
-      partial = {(i == DIGITS - 1) ? 2'd0 : residue[i+1], dividend[2*i +: 2]};
-      third[2*i +: 2] = 2'(partial / 4'd3);
+      above        = (i == DIGITS - 1) ? 3'b001 : residue[i+1];
+      digit        = dividend[2*i +: 2];
+      third[2*i+1] = (above[1] & digit[1]) | above[2];
+      third[2*i]   = (above[0] & digit[1] & digit[0]) | (above[1] & !digit[1])
+                   | (above[2] & (digit[1] | digit[0]));
     end
   end
 

@@ -11,6 +11,7 @@ module ipe_strat_rx
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  accept_enable,
+  input  logic                  stop,
   input  logic                  hold,
 
   input  logic                  strat_in_valid,
@@ -61,7 +62,7 @@ module ipe_strat_rx
       held_valid     <= 2'b00;
       strat_in_ready <= 1'b0;
     end else begin
-      strat_in_ready <= accept_enable && !hold && count_next <= 2'd1;
+      strat_in_ready <= !stop && accept_enable && !hold && count_next <= 2'd1;
       if (!held_valid[0] || pop) begin
         held_valid[0] <= held_valid[1] || push;
         held_valid[1] <= held_valid[1] && push;

@@ -10,6 +10,7 @@ module ipe_strat_tx
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                stop,
 
   input  logic [1:0]          quote_valid [N_LANES],
   input  lane_quote_t [1:0]   quote [N_LANES],
@@ -19,183 +20,246 @@ module ipe_strat_tx
   output logic [DATA_W-1:0]   strat_out_data,
   input  logic                strat_out_ready,
 
-  output logic [1:0]          quotes_sent,
-  output logic                idle
+  output logic [1:0]          quotes_sent
 );
 
-  localparam int DEPTH  = QUOTE_DEPTH;
-  localparam int PTR_W  = $clog2(DEPTH);
-  localparam int ROW_W  = PTR_W - 1;
-  localparam int CNT_W  = $clog2(DEPTH + 1);
-  localparam int OWED_W = $clog2(DEPTH + 1);
+  // The lane holds QUOTE_DEPTH credits. Two of its quotes wait in the
+  // transport pair and the rest in the body.
+  localparam int BODY   = QUOTE_DEPTH - 2;
+  localparam int ROWS   = BODY / 2;
+  localparam int OWED_W = $clog2(QUOTE_DEPTH + 1);
 
-  logic               out_valid;
-  logic               out_pair;
-  logic [DATA_W-1:0]  out_data;
-  logic               out_free;
-  logic               beat_ready;
-
-  logic [N_LANES-1:0] has_one;
-  logic [N_LANES-1:0] has_two;
-  logic [N_LANES-1:0] first_pick;
-  logic [N_LANES-1:0] second_pick;
-  logic               second_same;
-  lane_quote_t        slot_first [N_LANES];
-  lane_quote_t        slot_second [N_LANES];
-  logic [N_LANES-1:0] queue_empty;
-
-  assign out_free   = !out_valid || strat_out_ready;
-  assign beat_ready = out_free && has_one != '0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [INDEX_W:0] quote_key(input lane_quote_t value);
-    return {value.index, value.side};
+  function automatic logic [BODY-1:0] rotate(input logic [BODY-1:0] value, input int steps);
+    logic [BODY-1:0] result;
+    result = value;
+    for (int i = 0; i < steps; i++) begin
+      result = {result[BODY-2:0], result[BODY-1]};
+    end
+    return result;
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // The index of a pair is taken from slot 0 alone
-  function automatic lane_quote_t entry_data(input lane_quote_t first, input lane_quote_t second,
-                                             input logic use_second);
-    lane_quote_t value;
-    value       = use_second ? second : first;
-    value.index = first.index;
-    return value;
-  endfunction
+  logic                out_valid;
+  logic                out_free;
+  logic                beat_load;
+  logic [N_LANES-1:0]  first_pick;
+  logic [N_LANES-1:0]  second_pick;
+  logic [N_LANES-1:0]  same_pick;
+  logic [N_LANES-1:0]  has_one;
+  logic [N_LANES-1:0]  has_two;
+  logic [N_LANES-1:0]  head_odd;
+  lane_quote_t         even_out [N_LANES];
+  lane_quote_t         odd_out [N_LANES];
+
+  // The port ready reaches only the output register, the pops at the queue
+  // heads and the credit outcomes that the pops select.
+  assign out_free  = !out_valid || strat_out_ready;
+  assign beat_load = out_free && has_one != '0;
 
   //----------------------------------------------------------------------------
   // Lane queues
   //----------------------------------------------------------------------------
 
-  // The queue is the transport register: quotes are written straight from the
-  // lane output. Both quotes of a transfer come from one evaluation, so they
-  // share the strategy index and differ in side. A quote whose (index, side)
-  // is queued overwrites that entry unless the entry leaves in this cycle's
-  // beat, in which case the quote is appended behind it.
+  // The transport pair takes the lane's two quote registers straight off the
+  // wire, and the next cycle moves them into the body. A quote whose (index,
+  // side) waits in the body overwrites that entry in place. The two entries
+  // at the head may leave at this edge, so they take no overwrite and a
+  // match there is appended behind them instead.
   for (genvar l = 0; l < N_LANES; l++) begin : g_queue
-    lane_quote_t         store [DEPTH];
-    logic [DEPTH-1:0]    held;
-    logic [PTR_W-1:0]    read_ptr;
-    logic [PTR_W-1:0]    write_ptr;
-    logic [CNT_W-1:0]    count;
-    logic [OWED_W-1:0]   owed;
-    logic [1:0]          credit;
-    logic [2:0]          returned;
+    lane_quote_t         store [BODY];
+    logic [BODY-1:0]     held;
+    logic [BODY-1:0]     head_select;
+    logic [BODY-1:0]     tail_select;
 
     lane_quote_t         first;
-    /* verilator lint_off UNUSEDSIGNAL */
     lane_quote_t         second;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic                first_valid;
     logic                second_valid;
-    logic [1:0]          pop;
-    logic [DEPTH-1:0]    leaving;
-    logic [DEPTH-1:0]    first_hit;
-    logic [DEPTH-1:0]    second_hit;
+
+    // Transport pair drain
+    logic [BODY-1:0]     open;
+    logic                same_index;
+    logic [BODY-1:0]     index_equal;
+    logic [BODY-1:0]     first_equal;
+    logic [BODY-1:0]     second_equal;
+    logic                first_hit;
+    logic                second_hit;
+    logic                superseded;
     logic                first_append;
     logic                second_append;
-    logic [PTR_W-1:0]    second_ptr;
-    logic [DEPTH-1:0]    first_write;
-    logic [DEPTH-1:0]    second_write;
-    logic [DEPTH-1:0]    appended;
-    logic [2:0]          returning;
-    logic [OWED_W-1:0]   owed_total;
+    logic                first_moves;
+    logic                second_moves;
+    logic                first_stays;
+    logic                second_stays;
+    logic                room_one;
+    logic                room_two;
+    logic [BODY-1:0]     second_tail;
+    logic [BODY-1:0]     first_write;
+    logic [BODY-1:0]     second_write;
+    logic [1:0]          appends;
+    logic [1:0]          merged;
 
     always_comb begin
-      first        = quote[l][0];
-      second       = quote[l][1];
-      first_valid  = quote_valid[l][0];
-      second_valid = quote_valid[l][1];
+      // The second quote is compared through the first one's index, which
+      // it shares unless it was left behind by an earlier transfer. A quote
+      // left behind is appended and may then wait in the body twice, which
+      // sends the older value first.
+      room_one    = (held & tail_select) == '0;
+      room_two    = room_one && (held & rotate(tail_select, 1)) == '0;
+      open        = held & ~head_select & ~rotate(head_select, 1);
+      same_index  = first.index == second.index;
+      for (int e = 0; e < BODY; e++) begin
+        index_equal[e]  = open[e] && store[e].index == first.index;
+        first_equal[e]  = index_equal[e] && store[e].side == first.side;
+        second_equal[e] = index_equal[e] && store[e].side == second.side && same_index;
+      end
+      first_hit  = first_valid && first_equal != '0;
+      second_hit = second_valid && second_equal != '0;
 
-      pop = 2'd0;
-      if (beat_ready && first_pick[l]) begin
-        pop = second_same ? 2'd2 : 2'd1;
-      end else if (beat_ready && second_pick[l]) begin
-        pop = 2'd1;
+      // An equal index and side in the pair mean that the second quote is
+      // older, and it is dropped
+      superseded = first_valid && second_valid && same_index && first.side == second.side;
+
+      first_moves   = first_valid && (first_hit || room_one);
+      first_append  = first_moves && !first_hit;
+      second_moves  = second_valid && (superseded || second_hit
+                                       || (first_append ? room_two : room_one));
+      second_append = second_moves && !second_hit && !superseded;
+      first_stays   = first_valid && !first_moves;
+      second_stays  = second_valid && !second_moves;
+
+      second_tail = first_append ? rotate(tail_select, 1) : tail_select;
+      for (int e = 0; e < BODY; e++) begin
+        first_write[e]  = first_hit ? first_equal[e] && first_moves : first_append && tail_select[e];
+        second_write[e] = second_hit ? second_equal[e] && second_moves : second_append && second_tail[e];
       end
 
-      // Conflation
-      for (int e = 0; e < DEPTH; e++) begin
-        leaving[e]    = (pop != 2'd0 && PTR_W'(e) == read_ptr)
-                     || (pop == 2'd2 && PTR_W'(e) == read_ptr + PTR_W'(1));
-        first_hit[e]  = first_valid && held[e] && !leaving[e]
-                     && quote_key(store[e]) == {first.index, first.side};
-        second_hit[e] = second_valid && held[e] && !leaving[e]
-                     && quote_key(store[e]) == {first.index, second.side};
-      end
-
-      // Appends at the tail
-      first_append  = first_valid && first_hit == '0;
-      second_append = second_valid && second_hit == '0;
-      second_ptr    = write_ptr + PTR_W'(first_append);
-      for (int e = 0; e < DEPTH; e++) begin
-        first_write[e]  = first_hit[e] || (first_append && PTR_W'(e) == write_ptr);
-        second_write[e] = second_hit[e] || (second_append && PTR_W'(e) == second_ptr);
-        appended[e]     = (first_append && PTR_W'(e) == write_ptr)
-                       || (second_append && PTR_W'(e) == second_ptr);
-      end
-
-      // Popped and overwritten quotes are credited a cycle later, which keeps
-      // strat_out_ready and the key compare off the credit adder.
-      returning  = 3'(pop) + 3'(first_valid && !first_append) + 3'(second_valid && !second_append);
-      owed_total = owed + OWED_W'(returned);
+      appends = 2'(first_append) + 2'(second_append);
+      merged  = 2'(first_moves && first_hit) + 2'(second_moves && (second_hit || superseded));
     end
 
-    // Entries
+    // The lane sends a second quote only when the pair is empty, and a single
+    // quote only when its first register is free, because its credits cover
+    // the pair and the body. A first quote left behind therefore moves to the
+    // second register.
     always_ff @(posedge clk) begin
-      for (int e = 0; e < DEPTH; e++) begin
+      if (!(first_stays && second_stays)) begin
+        first <= quote[l][0];
+      end
+      if (!second_stays) begin
+        second <= first_stays ? first : quote[l][1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first_valid  <= 1'b0;
+        second_valid <= 1'b0;
+      end else begin
+        first_valid  <= (first_stays && second_stays) || quote_valid[l][0];
+        second_valid <= second_stays || first_stays || quote_valid[l][1];
+      end
+    end
+
+    // Body entries
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < BODY; e++) begin
         if (first_write[e] || second_write[e]) begin
-          store[e] <= entry_data(first, second, second_write[e]);
+          store[e] <= (first & {$bits(lane_quote_t){first_write[e]}})
+                    | (second & {$bits(lane_quote_t){second_write[e]}});
+        end
+      end
+    end
+
+    // Pops at the head. The body fills from the head without gaps, so its
+    // held bits at the head and the tail give the counts.
+    logic [1:0]             pops;
+    logic [BODY-1:0]        popped;
+    logic [OWED_W-1:0]      owed;
+    logic [OWED_W-1:0]      owed_total;
+    logic [1:0]             credit;
+
+    always_comb begin
+      pops = 2'd0;
+      if (beat_load && first_pick[l]) begin
+        pops = same_pick[l] ? 2'd2 : 2'd1;
+      end else if (beat_load && second_pick[l]) begin
+        pops = 2'd1;
+      end
+      popped = (pops != 2'd0 ? head_select : '0) | (pops == 2'd2 ? rotate(head_select, 1) : '0);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held        <= '0;
+        head_select <= BODY'(1);
+        tail_select <= BODY'(1);
+      end else begin
+        held <= (held & ~popped) | (first_write & ~held) | (second_write & ~held);
+        case (pops)
+          2'd0:    head_select <= head_select;
+          2'd1:    head_select <= rotate(head_select, 1);
+          default: head_select <= rotate(head_select, 2);
+        endcase
+        case (appends)
+          2'd0:    tail_select <= tail_select;
+          2'd1:    tail_select <= rotate(tail_select, 1);
+          default: tail_select <= rotate(tail_select, 2);
+        endcase
+      end
+    end
+
+    // Credits, up to three a cycle, for quotes that left or were replaced.
+    // The three outcomes of the pops are formed ahead, and the port ready
+    // only selects one.
+    logic [2:0][OWED_W-1:0] owed_next;
+    logic [2:0][1:0]        credit_next;
+
+    always_comb begin
+      for (int p = 0; p < 3; p++) begin
+        owed_total = owed + OWED_W'(merged) + OWED_W'(p);
+        if (owed_total >= OWED_W'(3)) begin
+          owed_next[p]   = owed_total - OWED_W'(3);
+          credit_next[p] = 2'd3;
+        end else begin
+          owed_next[p]   = '0;
+          credit_next[p] = owed_total[1:0];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        held      <= '0;
-        read_ptr  <= '0;
-        write_ptr <= '0;
-        count     <= '0;
-        owed      <= '0;
-        credit    <= 2'd0;
-        returned  <= '0;
+        owed   <= '0;
+        credit <= 2'd0;
       end else begin
-        returned  <= returning;
-        held      <= (held & ~leaving) | appended;
-        read_ptr  <= read_ptr + PTR_W'(pop);
-        write_ptr <= write_ptr + PTR_W'(first_append) + PTR_W'(second_append);
-        // The late pop only selects among precomputed counts
-        case (pop)
-          2'd0:    count <= count + CNT_W'(first_append) + CNT_W'(second_append);
-          2'd1:    count <= count + CNT_W'(first_append) + CNT_W'(second_append) - CNT_W'(1);
-          default: count <= count + CNT_W'(first_append) + CNT_W'(second_append) - CNT_W'(2);
+        case (pops)
+          2'd0:    {owed, credit} <= {owed_next[0], credit_next[0]};
+          2'd1:    {owed, credit} <= {owed_next[1], credit_next[1]};
+          default: {owed, credit} <= {owed_next[2], credit_next[2]};
         endcase
-        if (owed_total >= OWED_W'(2)) begin
-          owed   <= owed_total - OWED_W'(2);
-          credit <= 2'd2;
-        end else begin
-          owed   <= '0;
-          credit <= owed_total[1:0];
-        end
       end
     end
 
-    // Head and next sit in different banks of even and odd positions
-    logic [ROW_W-1:0]  even_row;
-    lane_quote_t       even_out;
-    lane_quote_t       odd_out;
+    // Even and odd banks, each read at the row of its head position
+    logic [BODY-1:0]  bank_select;
 
     always_comb begin
-      even_row = read_ptr[PTR_W-1:1] + ROW_W'(read_ptr[0]);
-      even_out = store[2 * even_row];
-      odd_out  = store[2 * read_ptr[PTR_W-1:1] + 1];
+      bank_select = head_select | rotate(head_select, 1);
+      even_out[l] = '0;
+      odd_out[l]  = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        even_out[l] = even_out[l] | (store[2*r] & {$bits(lane_quote_t){bank_select[2*r]}});
+        odd_out[l]  = odd_out[l] | (store[2*r+1] & {$bits(lane_quote_t){bank_select[2*r+1]}});
+      end
+      head_odd[l] = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        head_odd[l] = head_odd[l] | head_select[2*r+1];
+      end
     end
 
-    assign slot_first[l]   = read_ptr[0] ? odd_out : even_out;
-    assign slot_second[l]  = (read_ptr[0] ^ (second_same && first_pick[l])) ? odd_out : even_out;
-    assign has_one[l]      = count != '0;
-    assign has_two[l]      = count > CNT_W'(1);
+    assign has_one[l]      = (held & head_select) != '0;
+    assign has_two[l]      = (held & rotate(head_select, 1)) != '0;
     assign quote_credit[l] = credit;
-    assign queue_empty[l]  = count == '0 && returned == '0 && owed == '0 && credit == 2'd0;
   end
 
   //----------------------------------------------------------------------------
@@ -204,12 +268,10 @@ module ipe_strat_tx
 
   // The second quote comes from the next lane in the rotation, or from the
   // first lane again when it alone holds two.
-  logic [N_LANES-1:0] favoured;
-  logic [N_LANES-1:0] remaining;
-  logic               second_found;
-  logic [LANE_W-1:0]  first_lane;
-  logic [LANE_W-1:0]  second_lane;
-  logic [LANE_W-1:0]  last_lane;
+  logic [N_LANES-1:0]  favoured;
+  logic [N_LANES-1:0]  remaining;
+  logic                second_found;
+  logic                pair;
 
   always_comb begin
     first_pick = '0;
@@ -238,19 +300,8 @@ module ipe_strat_tx
     end
 
     second_found = second_pick != '0;
-    second_same  = !second_found && (has_two & first_pick) != '0;
-
-    first_lane  = '0;
-    second_lane = '0;
-    for (int l = 0; l < N_LANES; l++) begin
-      if (first_pick[l]) begin
-        first_lane = LANE_W'(l);
-      end
-      if (second_pick[l]) begin
-        second_lane = LANE_W'(l);
-      end
-    end
-    last_lane = second_found ? second_lane : first_lane;
+    same_pick    = second_found ? '0 : (first_pick & has_two);
+    pair         = second_found || same_pick != '0;
   end
 
   //----------------------------------------------------------------------------
@@ -259,15 +310,34 @@ module ipe_strat_tx
 
   lane_quote_t        chosen_first;
   lane_quote_t        chosen_second;
-  logic [LANE_W-1:0]  chosen_second_lane;
+  logic [LANE_W-1:0]  first_lane;
+  logic [LANE_W-1:0]  second_lane;
+  logic [LANE_W-1:0]  last_lane;
   out_quote_t         out_first;
   out_quote_t         out_second;
   logic [DATA_W-1:0]  beat;
+  logic [DATA_W-1:0]  out_data;
 
+  // Slot 0 is the first lane's head, slot 1 the second lane's head or the
+  // first lane's next entry, taken from whichever bank holds it.
   always_comb begin
-    chosen_first       = slot_first[first_lane];
-    chosen_second_lane = second_same ? first_lane : second_lane;
-    chosen_second      = slot_second[chosen_second_lane];
+    chosen_first  = '0;
+    chosen_second = '0;
+    first_lane    = '0;
+    second_lane   = '0;
+    for (int l = 0; l < N_LANES; l++) begin
+      chosen_first  = chosen_first
+                    | (even_out[l] & {$bits(lane_quote_t){first_pick[l] && !head_odd[l]}})
+                    | (odd_out[l] & {$bits(lane_quote_t){first_pick[l] && head_odd[l]}});
+      chosen_second = chosen_second
+                    | (even_out[l] & {$bits(lane_quote_t){(second_pick[l] && !head_odd[l])
+                                                          || (same_pick[l] && head_odd[l])}})
+                    | (odd_out[l] & {$bits(lane_quote_t){(second_pick[l] && head_odd[l])
+                                                         || (same_pick[l] && !head_odd[l])}});
+      first_lane    = first_lane | (LANE_W'(l) & {LANE_W{first_pick[l]}});
+      second_lane   = second_lane | (LANE_W'(l) & {LANE_W{second_pick[l] || same_pick[l]}});
+    end
+    last_lane = second_found ? second_lane : first_lane;
 
     out_first            = '0;
     out_first.valid      = 1'b1;
@@ -277,28 +347,29 @@ module ipe_strat_tx
     out_first.level      = chosen_first.level;
 
     out_second            = '0;
-    out_second.valid      = 1'b1;
+    out_second.valid      = pair;
     out_second.generation = chosen_second.generation;
     out_second.side       = chosen_second.side;
-    out_second.strategy   = {chosen_second_lane, chosen_second.index};
+    out_second.strategy   = {second_lane, chosen_second.index};
     out_second.level      = chosen_second.level;
 
     beat          = '0;
     beat[159:156] = PKT_IMPLIED_OUT;
     beat[71:0]    = out_first;
-    if (second_found || second_same) begin
-      beat[143:72] = out_second;
-    end
+    beat[143:72]  = out_second;
   end
 
   always_ff @(posedge clk) begin
-    if (beat_ready) begin
+    if (beat_load) begin
       out_data <= beat;
     end
   end
 
+  // The stop input clears the valid in the cycle after rst_n is sampled low
+  logic  out_pair;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || stop) begin
       out_valid   <= 1'b0;
       out_pair    <= 1'b0;
       favoured    <= '1;
@@ -306,23 +377,18 @@ module ipe_strat_tx
     end else begin
       if (out_free) begin
         out_valid <= has_one != '0;
-        out_pair  <= second_found || second_same;
+        out_pair  <= pair;
       end
-      if (beat_ready) begin
+      if (beat_load) begin
         for (int l = 0; l < N_LANES; l++) begin
           favoured[l] <= LANE_W'(l) > last_lane;
         end
       end
-      if (out_valid && strat_out_ready) begin
-        quotes_sent <= out_pair ? 2'd2 : 2'd1;
-      end else begin
-        quotes_sent <= 2'd0;
-      end
+      quotes_sent <= (out_valid && strat_out_ready) ? (out_pair ? 2'd2 : 2'd1) : 2'd0;
     end
   end
 
   assign strat_out_valid = out_valid;
   assign strat_out_data  = out_data;
-  assign idle            = &queue_empty;
 
 endmodule

@@ -76,28 +76,12 @@ module ipe_top
   // Link handshakes
   //----------------------------------------------------------------------------
 
-  logic  leg_rx_ready;
-  logic  strat_rx_ready;
-  logic  leg_tx_valid;
-  logic  strat_tx_valid;
+  // The link ready and valid outputs are the units' own registers. Each is
+  // cleared at the edge that samples rst_n low and held clear until the unit
+  // has seen its reset copy, even after a reset of a single cycle.
+  logic  link_stop;
 
-  // The west reset register and the unit's own reset copy mask each
-  // handshake. The links stop on the edge after rst_n is sampled low, and stay
-  // stopped until the unit has seen its reset, even after a one-cycle reset.
-  logic  leg_in_stop;
-  logic  strat_in_stop;
-  logic  leg_out_stop;
-  logic  strat_out_stop;
-
-  assign leg_in_stop     = reset_west || reset_leg_rx;
-  assign strat_in_stop   = reset_west || reset_strat_rx;
-  assign leg_out_stop    = reset_west || reset_leg_tx;
-  assign strat_out_stop  = reset_west || reset_strat_tx;
-
-  assign leg_in_ready    = leg_rx_ready && !leg_in_stop;
-  assign strat_in_ready  = strat_rx_ready && !strat_in_stop;
-  assign leg_out_valid   = leg_tx_valid && !leg_out_stop;
-  assign strat_out_valid = strat_tx_valid && !strat_out_stop;
+  assign link_stop = !rst_n || reset_west;
 
   //----------------------------------------------------------------------------
   // Start after the clear sweep
@@ -164,17 +148,15 @@ module ipe_top
   implied_level_t             status_offer;
   logic                       response_valid;
   logic [DATA_W-1:0]          response_beat;
-  logic                       response_ready;
+  logic                       response_taken;
 
-  logic [NUM_LEGS-1:0]        walk_pending_set;
-  logic [NUM_LEGS-1:0]        rescan_pending_set;
-  logic                       implied_broadcast_valid;
-  logic [LEG_W-1:0]           implied_broadcast_leg;
-  implied_book_t              implied_broadcast_half;
-  logic                       implied_broadcast_ready;
-  logic                       implied_read_valid;
-  logic [LEG_W-1:0]           implied_read_leg;
-  implied_book_t              implied_read_half;
+  logic                       implied_valid;
+  logic [LEG_W-1:0]           implied_leg;
+  logic                       implied_rescan;
+  logic                       implied_taken;
+  logic                       steal_valid;
+  logic [LEG_W-1:0]           steal_leg;
+  implied_book_t              steal_half;
   logic [1:0]                 in_quote_valid;
   in_quote_t [1:0]            in_quote;
   logic                       in_quote_ready;
@@ -215,8 +197,9 @@ module ipe_top
     .clk             (clk),
     .rst             (reset_leg_rx),
     .accept_enable   (accept_enable),
-    .leg_in_valid    (leg_in_valid && !leg_in_stop),
-    .leg_in_ready    (leg_rx_ready),
+    .stop            (link_stop),
+    .leg_in_valid    (leg_in_valid),
+    .leg_in_ready    (leg_in_ready),
     .leg_in_data     (leg_in_data),
     .update_valid    (update_valid),
     .update_leg      (update_leg),
@@ -243,9 +226,10 @@ module ipe_top
     .clk             (clk),
     .rst             (reset_strat_rx),
     .accept_enable   (accept_enable),
+    .stop            (link_stop),
     .hold            (config_held),
-    .strat_in_valid  (strat_in_valid && !strat_in_stop),
-    .strat_in_ready  (strat_rx_ready),
+    .strat_in_valid  (strat_in_valid),
+    .strat_in_ready  (strat_in_ready),
     .strat_in_data   (strat_in_data),
     .strat_valid     (strat_valid),
     .strat_lane      (strat_lane),
@@ -294,7 +278,7 @@ module ipe_top
     .status_offer          (status_offer),
     .response_valid        (response_valid),
     .response_beat         (response_beat),
-    .response_ready        (response_ready),
+    .response_taken        (response_taken),
     .leg_update_accepted   (leg_update_accepted),
     .strat_update_accepted (strat_update_accepted),
     .leg_packet_dropped    (leg_packet_dropped),
@@ -327,15 +311,13 @@ module ipe_top
     .fanout_write_valid      (fanout_write_valid),
     .fanout_write_address    (fanout_write_address),
     .fanout_write_data       (fanout_write_data),
-    .walk_pending_set        (walk_pending_set),
-    .rescan_pending_set      (rescan_pending_set),
-    .implied_broadcast_valid (implied_broadcast_valid),
-    .implied_broadcast_leg   (implied_broadcast_leg),
-    .implied_broadcast_half  (implied_broadcast_half),
-    .implied_broadcast_ready (implied_broadcast_ready),
-    .implied_read_valid      (implied_read_valid),
-    .implied_read_leg        (implied_read_leg),
-    .implied_read_half       (implied_read_half),
+    .implied_valid           (implied_valid),
+    .implied_leg             (implied_leg),
+    .implied_rescan          (implied_rescan),
+    .implied_taken           (implied_taken),
+    .steal_valid             (steal_valid),
+    .steal_leg               (steal_leg),
+    .steal_half              (steal_half),
     .dispatch_valid          (dispatch_valid),
     .dispatch                (dispatch),
     .dispatch_credit         (dispatch_credit),
@@ -352,31 +334,31 @@ module ipe_top
   ipe_leg_best #(
     .N_LANES (N_LANES)
   ) u_leg_best (
-    .clk                     (clk),
-    .rst                     (reset_leg_best),
-    .candidate_valid         (candidate_valid),
-    .candidate               (candidate),
-    .candidate_credit        (candidate_credit),
-    .walk_pending_set        (walk_pending_set),
-    .rescan_pending_set      (rescan_pending_set),
-    .implied_broadcast_valid (implied_broadcast_valid),
-    .implied_broadcast_leg   (implied_broadcast_leg),
-    .implied_broadcast_half  (implied_broadcast_half),
-    .implied_broadcast_ready (implied_broadcast_ready),
-    .implied_read_valid      (implied_read_valid),
-    .implied_read_leg        (implied_read_leg),
-    .implied_read_half       (implied_read_half),
-    .in_quote_valid          (in_quote_valid),
-    .in_quote                (in_quote),
-    .in_quote_ready          (in_quote_ready),
-    .status_read_valid       (status_read_valid),
-    .status_read_ready       (status_read_ready),
-    .status_leg              (status_leg),
-    .status_bid              (status_bid),
-    .status_offer            (status_offer),
-    .best_changes            (best_changes),
-    .idle                    (leg_best_idle)
+    .clk               (clk),
+    .rst               (reset_leg_best),
+    .candidate_valid   (candidate_valid),
+    .candidate         (candidate),
+    .candidate_credit  (candidate_credit),
+    .implied_valid     (implied_valid),
+    .implied_leg       (implied_leg),
+    .implied_rescan    (implied_rescan),
+    .implied_taken     (implied_taken),
+    .steal_valid       (steal_valid),
+    .steal_leg         (steal_leg),
+    .steal_half        (steal_half),
+    .in_quote_valid    (in_quote_valid),
+    .in_quote          (in_quote),
+    .in_quote_ready    (in_quote_ready),
+    .status_read_valid (status_read_valid),
+    .status_read_ready (status_read_ready),
+    .status_leg        (status_leg),
+    .best_changes      (best_changes),
+    .idle              (leg_best_idle)
   );
+
+  // Status reads share the table read ports with the broadcasts
+  assign status_bid   = steal_half.bid;
+  assign status_offer = steal_half.offer;
 
   //----------------------------------------------------------------------------
   // Egress
@@ -385,35 +367,32 @@ module ipe_top
   ipe_leg_tx u_leg_tx (
     .clk            (clk),
     .rst            (reset_leg_tx),
+    .stop           (link_stop),
     .in_quote_valid (in_quote_valid),
     .in_quote       (in_quote),
     .in_quote_ready (in_quote_ready),
     .status_valid   (response_valid),
     .status_beat    (response_beat),
-    .status_ready   (response_ready),
-    .leg_out_valid  (leg_tx_valid),
+    .status_taken   (response_taken),
+    .leg_out_valid  (leg_out_valid),
     .leg_out_data   (leg_out_data),
-    .leg_out_ready  (leg_out_ready && !leg_out_stop)
+    .leg_out_ready  (leg_out_ready)
   );
 
-  // Queued implied-out quotes need not drain before a configuration write, so
-  // the egress idle flag is left open.
-  /* verilator lint_off PINCONNECTEMPTY */
   ipe_strat_tx #(
     .N_LANES (N_LANES)
   ) u_strat_tx (
     .clk             (clk),
     .rst             (reset_strat_tx),
+    .stop            (link_stop),
     .quote_valid     (quote_valid),
     .quote           (quote),
     .quote_credit    (quote_credit),
-    .strat_out_valid (strat_tx_valid),
+    .strat_out_valid (strat_out_valid),
     .strat_out_data  (strat_out_data),
-    .strat_out_ready (strat_out_ready && !strat_out_stop),
-    .quotes_sent     (quotes_sent),
-    .idle            ()
+    .strat_out_ready (strat_out_ready),
+    .quotes_sent     (quotes_sent)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   //----------------------------------------------------------------------------
   // Lanes

@@ -27,15 +27,13 @@ module ipe_walker
   input  logic [FANOUT_AW-1:0]             fanout_write_address,
   input  fanout_word_t                     fanout_write_data,
 
-  input  logic [NUM_LEGS-1:0]              walk_pending_set,
-  input  logic [NUM_LEGS-1:0]              rescan_pending_set,
-  input  logic                             implied_broadcast_valid,
-  input  logic [LEG_W-1:0]                 implied_broadcast_leg,
-  input  implied_book_t                    implied_broadcast_half,
-  output logic                             implied_broadcast_ready,
-  output logic                             implied_read_valid,
-  output logic [LEG_W-1:0]                 implied_read_leg,
-  input  implied_book_t                    implied_read_half,
+  input  logic                             implied_valid,
+  input  logic [LEG_W-1:0]                 implied_leg,
+  input  logic                             implied_rescan,
+  output logic                             implied_taken,
+  output logic                             steal_valid,
+  output logic [LEG_W-1:0]                 steal_leg,
+  input  implied_book_t                    steal_half,
 
   output logic [N_LANES-1:0]               dispatch_valid,
   output dispatch_t [N_LANES-1:0]          dispatch,
@@ -118,7 +116,7 @@ module ipe_walker
   logic [N_LANES-1:0][CREDIT_W-1:0]   credit;
   logic [N_LANES-1:0]                 strat_first;
   logic [N_LANES-1:0][INDEX_W+LEG_W+1:0] dispatch_head;
-  book_t [N_LANES-1:0]                dispatch_book;
+  book_t                              dispatch_book;
 
   //----------------------------------------------------------------------------
   // Leg search over the pending vectors
@@ -166,18 +164,19 @@ module ipe_walker
   logic                  bus_free;
   logic                  pick_usable;
   logic                  select_update;
+  logic                  update_wants;
   logic                  update_go;
   logic                  pending_go;
   logic                  start_go;
-  logic                  implied_take;
   logic [LEG_W-1:0]      start_leg;
-  leg_entry_t            update_entry;
-  leg_entry_t            pick_entry;
   leg_entry_t            start_entry;
   logic [NUM_LEGS-1:0]   start_mask;
   logic                  start_rescan;
   logic [NUM_LEGS-1:0]   rescan_mask;
   logic [LEG_W:0]        pick_next;
+  logic                  full_pending;
+  logic [LEG_W-1:0]      full_leg;
+  logic [NUM_LEGS-1:0]   implied_mask;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -191,25 +190,20 @@ module ipe_walker
     bus_free     = !broadcast_valid;
 
     // Pending walks and leg updates take turns, and so do leg updates and
-    // implied-half broadcasts when both want the bus. The walk source is
-    // chosen from registers alone, because it steers the bank addresses.
+    // implied-half broadcasts when both want the bus. Everything here comes
+    // from registers, because it steers the bank addresses and the table
+    // read of the broadcast.
     pick_usable   = pick_valid && !pick_stale;
     select_update = update_valid && (ingress_turn || !pick_usable);
-    update_go     = select_update && start_ready && bus_free
-                 && (!implied_broadcast_valid || update_first);
+    update_wants  = select_update && start_ready && !full_pending;
+    implied_taken = implied_valid && bus_free && !full_pending && !(update_wants && update_first);
+    update_go     = update_wants && !implied_taken;
     pending_go    = pick_usable && !select_update && start_ready;
     start_go      = update_go || pending_go;
+    update_taken  = update_go;
 
-    implied_broadcast_ready = bus_free && !update_go;
-    implied_take            = implied_broadcast_valid && implied_broadcast_ready;
-    update_taken            = update_go;
-    implied_read_valid      = update_go;
-    implied_read_leg        = update_leg;
-
-    update_entry = leg_table[update_leg];
-    pick_entry   = leg_table[pick_leg];
     start_leg    = select_update ? update_leg : pick_leg;
-    start_entry  = select_update ? update_entry : pick_entry;
+    start_entry  = leg_table[start_leg];
 
     // A pending walk is a rescan when the leg's rescan bit is set, and only
     // then clears that bit. Other walks leave it for a later rescan.
@@ -219,6 +213,12 @@ module ipe_walker
     end
     start_rescan = pending_go && pending_rescan[pick_leg];
     rescan_mask  = start_rescan ? start_mask : '0;
+
+    // Pending bits go out with the taken broadcast, never ahead of it
+    implied_mask = '0;
+    if (implied_taken) begin
+      implied_mask[implied_leg] = 1'b1;
+    end
 
     pick_next = next_leg(pending_walk | pending_rescan, pick_base);
   end
@@ -236,8 +236,8 @@ module ipe_walker
       ingress_turn   <= 1'b1;
       update_first   <= 1'b1;
     end else begin
-      pending_walk   <= (pending_walk & ~start_mask) | walk_pending_set;
-      pending_rescan <= (pending_rescan & ~rescan_mask) | rescan_pending_set;
+      pending_walk   <= (pending_walk & ~start_mask) | implied_mask;
+      pending_rescan <= (pending_rescan & ~rescan_mask) | (implied_rescan ? implied_mask : '0);
       pick_valid     <= pick_next[LEG_W];
       pick_stale     <= start_go && start_leg == pick_next[LEG_W-1:0];
       pick_leg       <= pick_next[LEG_W-1:0];
@@ -249,7 +249,7 @@ module ipe_walker
       end
       if (update_go) begin
         update_first <= 1'b0;
-      end else if (implied_take) begin
+      end else if (implied_taken) begin
         update_first <= 1'b1;
       end
     end
@@ -259,32 +259,37 @@ module ipe_walker
   // Broadcast bus
   //----------------------------------------------------------------------------
 
-  broadcast_t  broadcast_next;
-
+  // A leg update's full broadcast reads the table in the cycle after its walk
+  // starts, which no implied broadcast can take, so the record still reaches
+  // the lanes a cycle ahead of the walk's first dispatch entry. The bus then
+  // rests for a cycle after every broadcast.
   always_comb begin
-    broadcast_next = '0;
-    if (update_go) begin
-      broadcast_next.full             = 1'b1;
-      broadcast_next.leg              = update_leg;
-      broadcast_next.record.implied   = implied_read_half;
-      broadcast_next.record.real_book = update_book;
-    end else begin
-      broadcast_next.leg            = implied_broadcast_leg;
-      broadcast_next.record.implied = implied_broadcast_half;
-    end
+    steal_valid = full_pending || implied_taken;
+    steal_leg   = full_pending ? full_leg : implied_leg;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      full_pending    <= 1'b0;
       broadcast_valid <= 1'b0;
     end else begin
-      broadcast_valid <= update_go || implied_take;
+      full_pending    <= update_go;
+      broadcast_valid <= steal_valid;
     end
   end
 
+  // The real book is loaded as the walk starts. No broadcast is launched in
+  // that cycle, and the lanes take any earlier one at that same edge.
   always_ff @(posedge clk) begin
-    if (update_go || implied_take) begin
-      broadcast <= broadcast_next;
+    if (update_go) begin
+      full_leg                   <= update_leg;
+      broadcast.record.real_book <= update_book;
+    end
+    if (steal_valid) begin
+      broadcast.full             <= full_pending;
+      broadcast.leg              <= steal_leg;
+      broadcast.record.reserved  <= '0;
+      broadcast.record.implied   <= steal_half;
     end
   end
 
@@ -564,20 +569,24 @@ module ipe_walker
     end
   end
 
+  // One strategy update is dispatched per cycle at most, so its book
+  // register serves all lanes.
   always_ff @(posedge clk) begin
     for (int l = 0; l < N_LANES; l++) begin
       if (strat_go[l]) begin
         dispatch_head[l] <= {1'b1, 1'b0, strat_index, LEG_W'(0)};
-        dispatch_book[l] <= strat_book;
       end else if (walk_go[l]) begin
         dispatch_head[l] <= {1'b0, walk_rescan[l], walk_index[l], walk_leg[l]};
       end
+    end
+    if (strat_taken) begin
+      dispatch_book <= strat_book;
     end
   end
 
   always_comb begin
     for (int l = 0; l < N_LANES; l++) begin
-      dispatch[l] = {dispatch_head[l], dispatch_book[l]};
+      dispatch[l] = {dispatch_head[l], dispatch_book};
     end
   end
 

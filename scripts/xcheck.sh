@@ -38,7 +38,9 @@ for cell in $(grep -ho '[A-Za-z0-9]*_ASAP7_75t_[RLS]L*' "$rtl_dir"/*.sv | sort -
 done
 cells=($(printf '%s\n' "${cells[@]}" | sort -u))
 
-iverilog -g2012 -s ipe_xcheck_tb -o "$out_dir/xcheck.vvp" \
+# Icarus compiles no concurrent assertion. The RTL's assertions run in the
+# Verilator testbench, so they are left out here.
+iverilog -g2012 -gno-assertions -s ipe_xcheck_tb -o "$out_dir/xcheck.vvp" \
   "${sources[@]}" "$root"/tb/macros/*.v "${cells[@]}" "$root/tb/ipe_xcheck_tb.sv" \
   > "$out_dir/compile.log" 2>&1
 if [ $? -ne 0 ]; then

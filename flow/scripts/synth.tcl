@@ -39,6 +39,10 @@ opt
 setundef -zero
 
 # Logic
+# One delay-aware area mapping pass in place of the stock speed script. The
+# stock script's repeated SOP balancing gave 15% more cells on the lane for
+# 30 ps of worst slack at the synthesized netlist (specification, section 8.1).
+set abc_args [lreplace $abc_args 1 1 $::env(IPE_ROOT)/flow/scripts/abc.script]
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge
