@@ -16,6 +16,7 @@ module ipe_lane
   input  logic              dispatch_valid,
   input  dispatch_t         dispatch,
   output logic              dispatch_credit,
+  output logic              update_credit,
 
   input  logic              broadcast_valid,
   input  broadcast_t        broadcast,
@@ -43,6 +44,9 @@ module ipe_lane
   localparam int SLOT_W      = $clog2(SLOTS);
   localparam int GUARD_DEPTH = 4;
   localparam int CREDIT_W    = 4;
+  localparam int BOOKS       = UPDATE_DEPTH;
+  localparam int BOOK_W      = (BOOKS > 1) ? $clog2(BOOKS) : 1;
+  localparam int COUNT_W     = $clog2(BOOKS + 1);
 
   localparam logic [LANE_W-1:0] LANE_ID = LANE_W'(LANE);
   localparam qty_t              QTY_MAX = '1;
@@ -64,6 +68,7 @@ module ipe_lane
     logic [INDEX_W-1:0] index;
     logic               quoting;
     logic               update;
+    logic [BOOK_W-1:0]  book;
     logic               x_is_a;
     logic               t_is_x;
     logic [LEG_W-1:0]   leg_x;
@@ -187,46 +192,35 @@ module ipe_lane
   // The tail slot is the transport register of the dispatch link. It is
   // written in every cycle in which it is free, and the valid is only
   // registered, so the long wire ends on flops. The pointers count an
-  // arrival a cycle late and are corrected by the registered valid. Slots
-  // are released in order, one a cycle, each with its credit: a walk entry
-  // once issued, a strategy update once both passes have read its book.
+  // arrival a cycle late. An entry frees its slot and returns its credit
+  // when it issues.
   header_t              slot_header [SLOTS];
-  book_t                slot_book [SLOTS];
   logic                 arrived;
   logic [SLOT_W-1:0]    tail;
   logic [SLOT_W-1:0]    tail_now;
   logic [SLOT_W-1:0]    head;
-  logic [SLOT_W-1:0]    free;
-  logic [SLOT_W:0]      used;
-  logic [SLOT_W:0]      used_now;
   logic [SLOT_W:0]      queued;
   logic [SLOT_W:0]      queued_now;
   header_t              head_entry;
   logic                 head_valid;
   logic                 take_entry;
-  logic                 release_slot;
-  logic                 update_held;
-  logic [SLOT_W-1:0]    update_slot;
 
   // Pointers corrected by the arrival, and the head entry
   always_comb begin
-    tail_now     = tail + SLOT_W'(arrived);
-    used_now     = used + (SLOT_W+1)'(arrived);
-    queued_now   = queued + (SLOT_W+1)'(arrived);
-    head_entry   = '0;
+    tail_now   = tail + SLOT_W'(arrived);
+    queued_now = queued + (SLOT_W+1)'(arrived);
+    head_entry = '0;
     for (int i = 0; i < SLOTS; i++) begin
       head_entry = head_entry | (slot_header[i] & {$bits(header_t){head == SLOT_W'(i)}});
     end
-    head_valid   = queued_now != '0;
-    release_slot = used_now != queued_now && !(update_held && free == update_slot);
+    head_valid = queued_now != '0;
   end
 
   // Entries
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (tail_now == SLOT_W'(i) && used_now != (SLOT_W+1)'(SLOTS)) begin
+      if (tail_now == SLOT_W'(i) && queued_now != (SLOT_W+1)'(SLOTS)) begin
         slot_header[i] <= {dispatch.strat_update, dispatch.rescan, dispatch.index, dispatch.walk_leg};
-        slot_book[i]   <= dispatch.strat_book;
       end
     end
   end
@@ -237,18 +231,68 @@ module ipe_lane
       arrived         <= 1'b0;
       tail            <= '0;
       head            <= '0;
-      free            <= '0;
-      used            <= '0;
       queued          <= '0;
       dispatch_credit <= 1'b0;
     end else begin
       arrived         <= dispatch_valid;
       tail            <= tail_now;
       head            <= head + SLOT_W'(take_entry);
-      free            <= free + SLOT_W'(release_slot);
-      used            <= used_now - (SLOT_W+1)'(release_slot);
       queued          <= queued_now - (SLOT_W+1)'(take_entry);
-      dispatch_credit <= release_slot;
+      dispatch_credit <= take_entry;
+    end
+  end
+
+  //----------------------------------------------------------------------------
+  // Strategy update books
+  //----------------------------------------------------------------------------
+
+  // Books of strategy updates have their own slots and credit, and the
+  // header stays in the dispatch queue to keep its place among the walk
+  // entries. The tail book slot is the transport register as above. Both
+  // passes of an update take the book at S1, and the second pass frees the
+  // slot there, so slots are freed in order.
+  book_t                held_book [BOOKS];
+  logic                 book_arrived;
+  logic [BOOK_W-1:0]    book_tail;
+  logic [BOOK_W-1:0]    book_tail_now;
+  logic [BOOK_W-1:0]    book_issue;
+  logic [COUNT_W-1:0]   books;
+  logic [COUNT_W-1:0]   books_now;
+  logic                 book_release;
+
+  // Pointers corrected by the arrival. With a single slot they stay at zero.
+  function automatic logic [BOOK_W-1:0] book_step(input logic [BOOK_W-1:0] slot, input logic step);
+    return (BOOKS > 1) ? slot + BOOK_W'(step) : '0;
+  endfunction
+
+  always_comb begin
+    book_tail_now = book_step(book_tail, book_arrived);
+    books_now     = books + COUNT_W'(book_arrived);
+  end
+
+  // Books
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BOOKS; i++) begin
+      if (book_tail_now == BOOK_W'(i) && books_now != COUNT_W'(BOOKS)) begin
+        held_book[i] <= dispatch.strat_book;
+      end
+    end
+  end
+
+  // Pointers and credit pulse
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      book_arrived  <= 1'b0;
+      book_tail     <= '0;
+      book_issue    <= '0;
+      books         <= '0;
+      update_credit <= 1'b0;
+    end else begin
+      book_arrived  <= dispatch_valid && dispatch.strat_update;
+      book_tail     <= book_tail_now;
+      book_issue    <= book_step(book_issue, take_entry && head_entry.strat_update);
+      books         <= books_now - COUNT_W'(book_release);
+      update_credit <= book_release;
     end
   end
 
@@ -344,6 +388,7 @@ module ipe_lane
   logic                l_first;
   logic                l_walk;
   logic                l_update;
+  logic [BOOK_W-1:0]   l_book;
   logic                l_rescan;
   logic                l_need_y;
   logic                l_second;
@@ -367,9 +412,9 @@ module ipe_lane
   pass_t               a_pass;
 
   // X view, written at the end of A
-  price_t [1:0]        x_real_price;
+  product_t [1:0]      x_real_product;
+  product_t [1:0]      x_implied_product;
   price_t [1:0]        x_implied_price;
-  product_t [3:0]      x_triple;
   qty_t [1:0]          x_real_part;
   qty_t [1:0]          x_implied_part;
   qty_t [1:0]          x_implied_qty;
@@ -407,6 +452,7 @@ module ipe_lane
   logic [CREDIT_W-1:0] candidate_free;
   logic [1:0]          quote_return;
   logic [1:0][1:0]     candidate_return;
+  logic                guard_overflow;
 
   //----------------------------------------------------------------------------
   // Walk register
@@ -498,8 +544,7 @@ module ipe_lane
   // Issue
   //----------------------------------------------------------------------------
 
-  // An entry issues once the L stage is free in the next cycle, a strategy
-  // update only when no other update holds a slot.
+  // An entry issues once the L stage is free in the next cycle
   logic                read_x;
   logic                read_y;
   logic                l_done;
@@ -513,28 +558,16 @@ module ipe_lane
     hit           = walk_next_valid && walk_next_leg == head_entry.walk_leg;
     l_done        = read_x && (l_walk || l_second);
     issue         = !clearing && !def_valid && (!l_valid || l_done)
-                 && (issue_refresh || (head_valid && !(head_entry.strat_update && update_held)));
+                 && (issue_refresh || head_valid);
     take_entry    = issue && !issue_refresh;
   end
 
-  // Started evaluations and the held update
+  // Started evaluations
   always_ff @(posedge clk) begin
     if (rst) begin
       eval_started <= 1'b0;
-      update_held  <= 1'b0;
     end else begin
       eval_started <= issue;
-      if (take_entry && head_entry.strat_update) begin
-        update_held <= 1'b1;
-      end else if (s1_valid && s1_pass.update && !s1_pass.quoting) begin
-        update_held <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_entry && head_entry.strat_update) begin
-      update_slot <= head;
     end
   end
 
@@ -595,7 +628,7 @@ module ipe_lane
   // Read decisions, all from registers. An X read needs the X view free in
   // the next cycle, the credits of its pass, and no older evaluation of the
   // same strategy between its X read and S2, whose write-back the book read
-  // would miss.
+  // would miss. No X read is made during a guard overflow (see below).
   always_comb begin
     book_busy  = clearing || wb_write;
     fv_blocked = (a_x || a_wait) && book_busy;
@@ -605,7 +638,8 @@ module ipe_lane
     credits_ok = (!quoting || quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2))
               && candidate_free >= CREDIT_W'(2);
     read_y     = l_valid && l_need_y && port_free && !fv_blocked;
-    read_x     = l_valid && !l_need_y && port_free && !fv_blocked && !interlock && credits_ok;
+    read_x     = l_valid && !l_need_y && port_free && !fv_blocked && !interlock && credits_ok
+              && !guard_overflow;
   end
 
   // Stage registers
@@ -613,6 +647,7 @@ module ipe_lane
     if (issue) begin
       l_walk     <= !issue_refresh && !head_entry.strat_update;
       l_update   <= !issue_refresh && head_entry.strat_update;
+      l_book     <= book_issue;
       l_rescan   <= !issue_refresh && head_entry.rescan;
       l_index    <= issue_index;
       l_walk_leg <= head_entry.walk_leg;
@@ -660,6 +695,7 @@ module ipe_lane
     l_pass.index   = l_index;
     l_pass.quoting = quoting;
     l_pass.update  = l_update;
+    l_pass.book    = l_book;
     l_pass.x_is_a  = cur_x_is_a;
     l_pass.t_is_x  = l_walk ? !l_rescan : !l_second;
     l_pass.leg_x   = cur_leg_x;
@@ -706,12 +742,13 @@ module ipe_lane
       for (int side = 0; side < 2; side++) begin
         implied_level_t implied;
         implied                 = (side == 0) ? leg_rdata.implied.bid : leg_rdata.implied.offer;
-        x_real_price[side]      <= (side == 0) ? leg_rdata.real_book.bid.price : leg_rdata.real_book.offer.price;
+        x_real_product[side]    <= ratio_product((side == 0) ? leg_rdata.real_book.bid.price
+                                                             : leg_rdata.real_book.offer.price,
+                                                 a_triple[side], a_pass.ratio_x);
+        x_implied_product[side] <= ratio_product(implied.level.price, a_triple[2+side], a_pass.ratio_x);
         x_implied_price[side]   <= implied.level.price;
         x_implied_qty[side]     <= implied.level.qty;
         x_usable[side]          <= implied.origin != a_pass.leg_y;
-        x_triple[side]          <= a_triple[side];
-        x_triple[2+side]        <= a_triple[2+side];
         x_same_source[side]     <= implied.source == {LANE_ID, a_pass.index};
         x_lower_source[side]    <= {LANE_ID, a_pass.index} < implied.source;
         x_real_part[side]       <= ratio_part(a_qty[side], a_third[side], a_pass.ratio_x);
@@ -735,6 +772,8 @@ module ipe_lane
     end
   end
 
+  assign book_release = s1_valid && s1_pass.update && !s1_pass.quoting;
+
   //----------------------------------------------------------------------------
   // S1: sums, quantity limits, candidate numerators
   //----------------------------------------------------------------------------
@@ -750,15 +789,13 @@ module ipe_lane
   qty_t [1:0]            y_implied_part;
   product_t [1:0]        y_real_product;
   product_t [1:0]        y_implied_product;
-  product_t [1:0]        x_real_product;
-  product_t [1:0]        x_implied_product;
   book_t                 update_book;
   book_t                 s1_real;
   combination_t [5:0]    combo_next;
   candidate_work_t [1:0] work_next;
   logic                  s1_t_is_a;
 
-  // Y levels, parts and products, X products, strategy book
+  // Y levels, parts and products, strategy book
   always_comb begin
     y_real[0]         = walk_view.real_book.bid;
     y_real[1]         = walk_view.real_book.offer;
@@ -769,12 +806,10 @@ module ipe_lane
       y_implied_part[side]    = ratio_part(y_implied[side].level.qty, walk_third[2+side], s1_pass.ratio_y);
       y_real_product[side]    = ratio_product(y_real[side].price, walk_triple[side], s1_pass.ratio_y);
       y_implied_product[side] = ratio_product(y_implied[side].level.price, walk_triple[2+side], s1_pass.ratio_y);
-      x_real_product[side]    = ratio_product(x_real_price[side], x_triple[side], s1_pass.ratio_x);
-      x_implied_product[side] = ratio_product(x_implied_price[side], x_triple[2+side], s1_pass.ratio_x);
     end
     update_book = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      update_book = update_book | (slot_book[i] & {$bits(book_t){update_slot == SLOT_W'(i)}});
+    for (int i = 0; i < BOOKS; i++) begin
+      update_book = update_book | (held_book[i] & {$bits(book_t){s1_pass.book == BOOK_W'(i)}});
     end
     s1_real   = s1_pass.update ? update_book : book_rdata.real_book;
     s1_t_is_a = s1_pass.t_is_x == s1_pass.x_is_a;
@@ -1022,6 +1057,7 @@ module ipe_lane
   // leg copy holds it, or if the stale-copy guard names its source.
   always_comb begin
     candidate_work_t    work;
+    level_t             level;
     logic signed [3:0]  high;
     logic signed [3:0]  ratio;
     logic               in_range;
@@ -1038,19 +1074,20 @@ module ipe_lane
       high         = work.numerator[34:31];
       in_range     = high >= -ratio && high < ratio;
       product      = qty_times_ratio(work.limit, s2_ratio_t);
-      present[side]               = s2_enable && work.limit != '0 && in_range;
-      candidate_level[side].qty   = (product > 24'(QTY_MAX)) ? QTY_MAX : product[QTY_W-1:0];
-      candidate_level[side].price = price_t'(candidate_quotient[side]);
+      present[side] = s2_enable && work.limit != '0 && in_range;
+      level.qty     = (product > 24'(QTY_MAX)) ? QTY_MAX : product[QTY_W-1:0];
+      level.price   = price_t'(candidate_quotient[side]);
+      candidate_level[side] = level;
 
       best_present = work.best_qty != '0;
-      price_equal  = candidate_level[side].price == work.best_price;
-      price_above  = candidate_level[side].price > work.best_price;
+      price_equal  = level.price == work.best_price;
+      price_above  = level.price > work.best_price;
       price_below  = !price_above && !price_equal;
       better       = !best_present
                   || ((side == 1) ? price_below : price_above)
-                  || (price_equal && (candidate_level[side].qty > work.best_qty
-                                      || (candidate_level[side].qty == work.best_qty && work.lower_source)));
-      differs      = !price_equal || candidate_level[side].qty != work.best_qty;
+                  || (price_equal && (level.qty > work.best_qty
+                                      || (level.qty == work.best_qty && work.lower_source)));
+      differs      = !price_equal || level.qty != work.best_qty;
       forward[side] = s2_valid && (guard[side]
                    || (work.same_source && best_present && (!present[side] || differs))
                    || (present[side] && better));
@@ -1062,22 +1099,24 @@ module ipe_lane
   //----------------------------------------------------------------------------
 
   // An evaluation holds two quote credits from its X read, so its quotes
-  // always leave together in the cycle after S2. Returned credits count in
-  // the cycle they arrive.
+  // always leave together in the cycle after S2. Credits that S2 leaves
+  // unused count at once, and returned credits in the cycle they arrive.
   logic [1:0] quotes_unused;
+
+  always_comb begin
+    quotes_unused = (s2_valid && s2_quoting) ? 2'(!changed[0]) + 2'(!changed[1]) : 2'd0;
+  end
 
   // Quote credits
   always_ff @(posedge clk) begin
     if (rst) begin
-      quote_free    <= CREDIT_W'(QUOTE_DEPTH);
-      quote_return  <= '0;
-      quotes_unused <= '0;
+      quote_free   <= CREDIT_W'(QUOTE_DEPTH);
+      quote_return <= '0;
     end else begin
-      quote_return  <= quote_credit;
-      quotes_unused <= (s2_valid && s2_quoting) ? 2'(!changed[0]) + 2'(!changed[1]) : 2'd0;
-      quote_free    <= quote_free
-                     - ((read_x && quoting) ? CREDIT_W'(2) : CREDIT_W'(0))
-                     + CREDIT_W'(quotes_unused) + CREDIT_W'(quote_return);
+      quote_return <= quote_credit;
+      quote_free   <= quote_free
+                    - ((read_x && quoting) ? CREDIT_W'(2) : CREDIT_W'(0))
+                    + CREDIT_W'(quotes_unused) + CREDIT_W'(quote_return);
     end
   end
 
@@ -1135,14 +1174,16 @@ module ipe_lane
   // cycles later. Credits come back in any order, so the entries are cleared
   // together once every sent candidate is settled and every pass then in
   // flight, which may hold an older leg copy, has passed S2. An overflow
-  // guards every candidate until then.
+  // guards every candidate until then, and it also stops X reads. Otherwise
+  // the candidates that it forwards would keep the lane unsettled and the
+  // overflow would never end. With no new pass, the passes in flight drain
+  // and their credits return, so the entries clear within one round trip.
   localparam int GUARD_W  = $clog2(GUARD_DEPTH + 1);
   localparam int GUARD_AW = $clog2(GUARD_DEPTH);
 
   logic [GUARD_DEPTH-1:0]  guard_valid;
   logic [INDEX_W-1:0]      guard_index [GUARD_DEPTH];
   logic [3:0]              guard_mask [GUARD_DEPTH];
-  logic                    guard_overflow;
   logic [GUARD_W-1:0]      guard_count;
   logic [2:0]              in_flight;
   logic [2:0]              in_flight_next;
@@ -1309,9 +1350,11 @@ module ipe_lane
   //----------------------------------------------------------------------------
 
   // The schedules above rely on at most one broadcast in two consecutive
-  // cycles and on dispatch entries only against a credit.
+  // cycles and on dispatch entries and update books only against a credit.
   assert property (@(posedge clk) disable iff (rst) !(broadcast_valid && arrival));
-  assert property (@(posedge clk) disable iff (rst) !(dispatch_valid && used_now == (SLOT_W+1)'(SLOTS)));
+  assert property (@(posedge clk) disable iff (rst) !(dispatch_valid && queued_now == (SLOT_W+1)'(SLOTS)));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(dispatch_valid && dispatch.strat_update && books_now == COUNT_W'(BOOKS)));
 
   //----------------------------------------------------------------------------
   // Idle
@@ -1322,10 +1365,11 @@ module ipe_lane
     if (rst) begin
       idle <= 1'b0;
     end else begin
-      idle <= !clearing && used == '0 && !def_valid && !refresh_valid
+      idle <= !clearing && queued == '0 && books == '0 && !book_arrived && !update_credit
+           && !def_valid && !refresh_valid
            && !arrival && !merge_write && !l_valid
            && !a_x && !a_y && !a_full && !a_merge && !a_wait
-           && !s1_valid && !s2_valid && !wb_valid && quotes_unused == 2'b00 && !arrived
+           && !s1_valid && !s2_valid && !wb_valid && !arrived
            && quote_valid == 2'b00 && candidate_valid == 2'b00
            && quote_free == CREDIT_W'(QUOTE_DEPTH) && candidate_free == CREDIT_W'(CANDIDATE_DEPTH)
            && cands_unused == 2'b00

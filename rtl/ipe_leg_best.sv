@@ -92,16 +92,19 @@ module ipe_leg_best
     logic [ROW_W-1:0]    odd_row;
     slot_part_t          even_data;
     slot_part_t          odd_data;
+    candidate_t [1:0]    arriving;
+
+    assign arriving = candidate[l];
 
     // Tail rows and slot steering
     always_comb begin
       arrivals   = 2'(candidate_valid[l][0]) + 2'(candidate_valid[l][1]);
       even_first = !write_ptr[0] && candidate_valid[l][0];
       odd_first  = write_ptr[0] && candidate_valid[l][0];
-      even_data  = ({1'b0, candidate[l][0].level} & {$bits(slot_part_t){even_first}})
-                 | ({1'b1, candidate[l][1].level} & {$bits(slot_part_t){!even_first}});
-      odd_data   = ({1'b0, candidate[l][0].level} & {$bits(slot_part_t){odd_first}})
-                 | ({1'b1, candidate[l][1].level} & {$bits(slot_part_t){!odd_first}});
+      even_data  = ({1'b0, arriving[0].level} & {$bits(slot_part_t){even_first}})
+                 | ({1'b1, arriving[1].level} & {$bits(slot_part_t){!even_first}});
+      odd_data   = ({1'b0, arriving[0].level} & {$bits(slot_part_t){odd_first}})
+                 | ({1'b1, arriving[1].level} & {$bits(slot_part_t){!odd_first}});
       odd_row    = write_ptr[PTR_W-1:1];
       if (write_ptr[0]) begin
         even_row   = write_ptr[PTR_W-1:1] + ROW_W'(1);
@@ -117,11 +120,11 @@ module ipe_leg_best
     always_ff @(posedge clk) begin
       if (even_write) begin
         even_part[even_row]   <= even_data;
-        even_shared[even_row] <= {candidate[l][0].leg, candidate[l][0].origin, candidate[l][0].index};
+        even_shared[even_row] <= {arriving[0].leg, arriving[0].origin, arriving[0].index};
       end
       if (odd_write) begin
         odd_part[odd_row]   <= odd_data;
-        odd_shared[odd_row] <= {candidate[l][0].leg, candidate[l][0].origin, candidate[l][0].index};
+        odd_shared[odd_row] <= {arriving[0].leg, arriving[0].origin, arriving[0].index};
       end
     end
 
@@ -154,8 +157,11 @@ module ipe_leg_best
       end
     end
 
+    slot_part_t head;
+
+    assign head          = head_part[l];
     assign head_valid[l] = count != '0;
-    assign head_side[l]  = head_part[l].side;
+    assign head_side[l]  = head.side;
   end
 
   //----------------------------------------------------------------------------

@@ -165,7 +165,8 @@ package ipe_pkg;
   } candidate_t;
 
   // Queue depths behind the credit links
-  localparam int DISPATCH_DEPTH  = 8;
+  localparam int DISPATCH_DEPTH  = 16;
+  localparam int UPDATE_DEPTH    = 1;
   localparam int QUOTE_DEPTH     = 8;
   localparam int CANDIDATE_DEPTH = 8;
 

@@ -99,6 +99,8 @@ module ipe_strat_tx
     logic [1:0]          merged;
 
     always_comb begin
+      lane_quote_t entry;
+
       // The second quote is compared through the first one's index, which
       // it shares unless it was left behind by an earlier transfer. A quote
       // left behind is appended and may then wait in the body twice, which
@@ -108,9 +110,10 @@ module ipe_strat_tx
       open        = held & ~head_select & ~rotate(head_select, 1);
       same_index  = first.index == second.index;
       for (int e = 0; e < BODY; e++) begin
-        index_equal[e]  = open[e] && store[e].index == first.index;
-        first_equal[e]  = index_equal[e] && store[e].side == first.side;
-        second_equal[e] = index_equal[e] && store[e].side == second.side && same_index;
+        entry           = store[e];
+        index_equal[e]  = open[e] && entry.index == first.index;
+        first_equal[e]  = index_equal[e] && entry.side == first.side;
+        second_equal[e] = index_equal[e] && entry.side == second.side && same_index;
       end
       first_hit  = first_valid && first_equal != '0;
       second_hit = second_valid && second_equal != '0;

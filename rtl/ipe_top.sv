@@ -172,6 +172,7 @@ module ipe_top
   logic [N_LANES-1:0]         dispatch_valid;
   dispatch_t [N_LANES-1:0]    dispatch;
   logic [N_LANES-1:0]         dispatch_credit;
+  logic [N_LANES-1:0]         update_credit;
   logic                       broadcast_valid;
   broadcast_t                 broadcast;
   logic [N_LANES-1:0]         def_write_valid;
@@ -321,6 +322,7 @@ module ipe_top
     .dispatch_valid          (dispatch_valid),
     .dispatch                (dispatch),
     .dispatch_credit         (dispatch_credit),
+    .update_credit           (update_credit),
     .broadcast_valid         (broadcast_valid),
     .broadcast               (broadcast),
     .clear_done              (walker_clear_done),
@@ -413,6 +415,7 @@ module ipe_top
       .dispatch_valid   (dispatch_valid[i]),
       .dispatch         (dispatch[i]),
       .dispatch_credit  (dispatch_credit[i]),
+      .update_credit    (update_credit[i]),
       .broadcast_valid  (broadcast_valid),
       .broadcast        (broadcast),
       .def_write_valid  (def_write_valid[i]),

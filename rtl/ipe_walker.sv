@@ -38,6 +38,7 @@ module ipe_walker
   output logic [N_LANES-1:0]               dispatch_valid,
   output dispatch_t [N_LANES-1:0]          dispatch,
   input  logic [N_LANES-1:0]               dispatch_credit,
+  input  logic [N_LANES-1:0]               update_credit,
   output logic                             broadcast_valid,
   output broadcast_t                       broadcast,
 
@@ -51,6 +52,7 @@ module ipe_walker
   localparam int SLOT_ENTRIES = 2 * ENTRIES;
   localparam int POSITIONS    = SLOTS * SLOT_ENTRIES;
   localparam int CREDIT_W     = $clog2(DISPATCH_DEPTH + 1);
+  localparam int BOOK_W       = $clog2(UPDATE_DEPTH + 1);
   localparam int PAIR_W       = FANOUT_AW - 1;
 
   //----------------------------------------------------------------------------
@@ -114,6 +116,8 @@ module ipe_walker
   // Lane side
   logic [N_LANES-1:0]                 credit_return;
   logic [N_LANES-1:0][CREDIT_W-1:0]   credit;
+  logic [N_LANES-1:0]                 book_return;
+  logic [N_LANES-1:0][BOOK_W-1:0]     book_credit;
   logic [N_LANES-1:0]                 strat_first;
   logic [N_LANES-1:0][INDEX_W+LEG_W+1:0] dispatch_head;
   book_t                              dispatch_book;
@@ -412,13 +416,16 @@ module ipe_walker
   logic                                      load_slot;
 
   always_comb begin
+    fanout_entry_t entry;
+
     word_first  = bank_rdata[fetch_bank];
     word_second = bank_rdata[fetch_bank + 2'd1];
     fresh_entry = {word_second.entry, word_first.entry};
 
     // Words after the one flagged last belong to other lists
     for (int e = 0; e < SLOT_ENTRIES; e++) begin
-      fresh_pending[e] = fresh_entry[e].valid && fresh_entry[e].lane < LANE_W'(N_LANES);
+      entry            = fresh_entry[e];
+      fresh_pending[e] = entry.valid && entry.lane < LANE_W'(N_LANES);
       if (e >= ENTRIES && word_first.last) begin
         fresh_pending[e] = 1'b0;
       end
@@ -492,11 +499,12 @@ module ipe_walker
   logic [N_LANES-1:0]    walk_go;
   logic [POSITIONS-1:0]  slot_sent;
 
-  // Strategy updates and walk entries alternate on a lane they both want
+  // Strategy updates and walk entries alternate on a lane they both want.
+  // An update also needs a book credit of its lane.
   always_comb begin
     slot_sent = '0;
     for (int l = 0; l < N_LANES; l++) begin
-      strat_want[l] = strat_valid && strat_lane == LANE_W'(l);
+      strat_want[l] = strat_valid && strat_lane == LANE_W'(l) && book_credit[l] != '0;
       credit_ok[l]  = credit[l] != '0;
       strat_go[l]   = credit_ok[l] && strat_want[l] && (!walk_want[l] || strat_first[l]);
       walk_go[l]    = credit_ok[l] && walk_want[l] && !strat_go[l];
@@ -553,15 +561,19 @@ module ipe_walker
     if (rst) begin
       dispatch_valid <= '0;
       credit_return  <= '0;
+      book_return    <= '0;
       strat_first    <= '1;
       for (int l = 0; l < N_LANES; l++) begin
-        credit[l] <= CREDIT_W'(DISPATCH_DEPTH);
+        credit[l]      <= CREDIT_W'(DISPATCH_DEPTH);
+        book_credit[l] <= BOOK_W'(UPDATE_DEPTH);
       end
     end else begin
       dispatch_valid <= strat_go | walk_go;
       credit_return  <= dispatch_credit;
+      book_return    <= update_credit;
       for (int l = 0; l < N_LANES; l++) begin
-        credit[l] <= credit[l] - CREDIT_W'(strat_go[l] || walk_go[l]) + CREDIT_W'(credit_return[l]);
+        credit[l]      <= credit[l] - CREDIT_W'(strat_go[l] || walk_go[l]) + CREDIT_W'(credit_return[l]);
+        book_credit[l] <= book_credit[l] - BOOK_W'(strat_go[l]) + BOOK_W'(book_return[l]);
         if (strat_want[l] && walk_want[l] && credit_ok[l]) begin
           strat_first[l] <= !strat_first[l];
         end
@@ -601,7 +613,7 @@ module ipe_walker
          && pending_walk == '0 && pending_rescan == '0
          && !broadcast_valid && dispatch_valid == '0;
     for (int l = 0; l < N_LANES; l++) begin
-      if (credit[l] != CREDIT_W'(DISPATCH_DEPTH)) begin
+      if (credit[l] != CREDIT_W'(DISPATCH_DEPTH) || book_credit[l] != BOOK_W'(UPDATE_DEPTH)) begin
         quiet = 1'b0;
       end
     end

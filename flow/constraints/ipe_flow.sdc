@@ -13,3 +13,14 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 
 source flow/constraints/ipe_common.sdc
 source flow/constraints/ipe_ports_core.sdc
+
+# ------------------------------------------------------------------------------
+# Static test controls
+# ------------------------------------------------------------------------------
+
+# scan_mode and scan_en are constants in every sign-off mode (case analysis in
+# the func, capture and shift files), and the interface specification has
+# scan_en settle at every pin before the first capture pulse. Their setup to
+# some 40,000 scan-enable and gate pins is therefore not timed here, so that
+# repair does not size a 1.2 ns distribution tree. Their hold stays timed.
+set_false_path -setup -from [get_ports {scan_mode scan_en}]
