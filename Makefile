@@ -38,7 +38,7 @@ SIGNOFF  := signoff run signoff/ipe.toml -j $(THREADS)
 FLOW_SDC  := $(addprefix flow/constraints/,ipe_flow.sdc ipe_common.sdc ipe_ports_core.sdc)
 
 .PHONY: all kit check-kit synth floorplan place groute-map image check-floorplan \
-        ci-flow ci-early early bench xcheck ci ci-full clean
+        ci-flow ci-early early bench xcheck ci ci-branches clean
 
 all: place groute-map image
 
@@ -55,6 +55,22 @@ $(KIT_STAMP): FORCE
 
 FORCE:
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage depends on the stamps of its source files, not on the files. A stamp
+# is rewritten only when its file's content changes, so a fresh checkout of
+# the same sources redoes no stage whose database is still in build/.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 check-kit: $(KIT_STAMP)
 	scripts/check_kit.sh $(KIT_DIR)
 
@@ -64,7 +80,7 @@ check-kit: $(KIT_STAMP)
 
 synth: $(BUILD_DIR)/1_synth.v
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl $(KIT_STAMP)
+$(BUILD_DIR)/1_synth.v: $(call stamp,$(RTL_FILES)) $(call stamp,flow/config.mk) $(call stamp,flow/scripts/synth.tcl) $(call stamp,flow/scripts/abc.script) $(KIT_STAMP)
 	rm -rf $(BUILD_DIR)/orfs
 	mkdir -p $(LOG_DIR)
 	env time -f 'elapsed %e s, peak %M kB' $(ORFS) synth 2>&1 | tee $(LOG_DIR)/1_synth.log
@@ -77,16 +93,16 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/config.mk flow/scripts/synth.tcl $(KIT
 
 floorplan: $(BUILD_DIR)/2_3_pdn.odb
 
-LOAD := flow/scripts/load.tcl $(KIT_STAMP) $(FLOW_SDC)
+LOAD := $(call stamp,flow/scripts/load.tcl $(FLOW_SDC)) $(KIT_STAMP)
 
-$(BUILD_DIR)/2_1_scan.odb: $(BUILD_DIR)/1_synth.v flow/scripts/scan_replace.tcl $(LOAD)
+$(BUILD_DIR)/2_1_scan.odb: $(BUILD_DIR)/1_synth.v $(call stamp,flow/scripts/scan_replace.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/scan_replace.tcl 2>&1 | tee $(LOG_DIR)/2_1_scan.log
 
-$(BUILD_DIR)/2_2_floorplan.odb: $(BUILD_DIR)/2_1_scan.odb flow/scripts/floorplan.tcl \
-                                flow/scripts/macros.tcl flow/scripts/pins.tcl $(LOAD)
+$(BUILD_DIR)/2_2_floorplan.odb: $(BUILD_DIR)/2_1_scan.odb $(call stamp,flow/scripts/floorplan.tcl) \
+                                $(call stamp,flow/scripts/macros.tcl) $(call stamp,flow/scripts/pins.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_2_floorplan.log
 
-$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_floorplan.odb flow/scripts/pdn.tcl $(LOAD)
+$(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_floorplan.odb $(call stamp,flow/scripts/pdn.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(LOG_DIR)/2_3_pdn.log
 
 # ------------------------------------------------------------------------------
@@ -95,17 +111,17 @@ $(BUILD_DIR)/2_3_pdn.odb: $(BUILD_DIR)/2_2_floorplan.odb flow/scripts/pdn.tcl $(
 
 place: $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/reports/3_place_timing.rpt
 
-$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_3_pdn.odb flow/scripts/global_place.tcl $(LOAD)
+$(BUILD_DIR)/3_1_global_place.odb: $(BUILD_DIR)/2_3_pdn.odb $(call stamp,flow/scripts/global_place.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/global_place.tcl 2>&1 | tee $(LOG_DIR)/3_1_global_place.log
 
-$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(LOAD)
+$(BUILD_DIR)/3_2_scan_stitch.odb: $(BUILD_DIR)/3_1_global_place.odb $(call stamp,flow/scripts/scan_stitch.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/scan_stitch.tcl 2>&1 | tee $(LOG_DIR)/3_2_scan_stitch.log
 
-$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb flow/scripts/detail_place.tcl $(LOAD)
+$(BUILD_DIR)/3_3_place.odb: $(BUILD_DIR)/3_2_scan_stitch.odb $(call stamp,flow/scripts/detail_place.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/detail_place.tcl 2>&1 | tee $(LOG_DIR)/3_3_place.log
 
-$(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/3_3_place.odb flow/scripts/report_place.tcl \
-                                         $(LOAD) flow/constraints/ipe_func.sdc
+$(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/scripts/report_place.tcl) \
+                                         $(LOAD) $(call stamp,flow/constraints/ipe_func.sdc)
 	$(OPENROAD) flow/scripts/report_place.tcl 2>&1 | tee $(LOG_DIR)/3_4_report.log
 
 # ------------------------------------------------------------------------------
@@ -114,12 +130,12 @@ $(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/3_3_place.odb flow/scripts
 
 groute-map: $(BUILD_DIR)/ipe_congestion.png
 
-$(BUILD_DIR)/ipe_congestion.png: $(BUILD_DIR)/3_3_place.odb flow/scripts/groute_map.tcl $(LOAD)
+$(BUILD_DIR)/ipe_congestion.png: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/scripts/groute_map.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/groute_map.tcl 2>&1 | tee $(LOG_DIR)/4_groute_map.log
 
 image: $(BUILD_DIR)/ipe_placed.png
 
-$(BUILD_DIR)/ipe_placed.png: $(BUILD_DIR)/3_3_place.odb flow/scripts/image.tcl
+$(BUILD_DIR)/ipe_placed.png: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/scripts/image.tcl)
 	$(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
 
 # ------------------------------------------------------------------------------
@@ -134,11 +150,15 @@ check-floorplan: $(BUILD_DIR)/3_3_place.odb
 # design to its constraints in every mode and to its floorplan.
 CI_STAGE := 3_2_scan_stitch
 
+CHECK_MODES := grid flow func capture shift
+
 ci-flow: $(BUILD_DIR)/$(CI_STAGE).odb
-	for mode in grid flow func capture shift; do \
-	  CHECK_STAGE=$(CI_STAGE) CHECK_MODE=$$mode openroad -no_init -exit -threads $(THREADS) \
-	    flow/scripts/check_flow.tcl || exit 1; \
-	done 2>&1 | tee $(LOG_DIR)/check_flow.log
+	printf '%s\n' $(CHECK_MODES) | xargs -P 5 -I MODE sh -c \
+	  'CHECK_STAGE=$(CI_STAGE) CHECK_MODE=MODE openroad -no_init -exit -threads 2 \
+	     flow/scripts/check_flow.tcl > $(LOG_DIR)/check_flow_MODE.log 2>&1'; \
+	status=$$?; \
+	cat $(foreach mode,$(CHECK_MODES),$(LOG_DIR)/check_flow_$(mode).log) | tee $(LOG_DIR)/check_flow.log; \
+	exit $$status
 	CHECK_STAGE=$(CI_STAGE) openroad -no_init -exit -threads $(THREADS) \
 	  scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_ci.log
 
@@ -156,16 +176,138 @@ xcheck:
 ci-early: $(BUILD_DIR)/$(CI_STAGE).odb
 	$(SIGNOFF) --early $(BUILD_DIR)/$(CI_STAGE).odb --out build/signoff-early
 
-# Test command of the repository. The flow checks through global placement
-# (ci-flow, ci-early) are not part of it yet: on the present netlist they take
-# over an hour and check_setup still reports unconstrained scan pins.
-ci: check-kit xcheck bench
+# Test command of the repository. The flow branch runs synthesis through scan
+# stitching with the quick global placement (flow/scripts/global_place.tcl) in
+# a build folder of its own, beside the kit check, the reset check and the
+# bench, then checks every mode, the floorplan and the early sign-off.
+CI_BUILD_DIR := build/ci
 
-# Flow checks for CI. Its global placement skips the timing and routability
-# passes (flow/scripts/global_place.tcl), so run it in a build folder of its
-# own, from a clean checkout.
-ci-full: export IPE_CI = 1
-ci-full: ci ci-flow ci-early
+ci:
+	$(MAKE) -j 4 BUILD_DIR=$(CI_BUILD_DIR) IPE_CI=1 ci-branches
+
+ci-branches: check-kit xcheck bench ci-flow ci-early
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# ------------------------------------------------------------------------------
+# Timing repair after placement
+# ------------------------------------------------------------------------------
+
+.PHONY: repair cts groute route final gds views power-sources signoff
+
+repair: $(BUILD_DIR)/3_4_repair.odb
+
+$(BUILD_DIR)/3_4_repair.odb: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/scripts/repair_place.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/repair_place.tcl 2>&1 | tee $(LOG_DIR)/3_4_repair.log
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_4_repair.odb $(call stamp,flow/scripts/cts.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+groute: $(BUILD_DIR)/5_1_grt.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+
+route: $(BUILD_DIR)/5_2_route.odb
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/detail_route.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+
+# ------------------------------------------------------------------------------
+# Fill, extraction and GDS
+# ------------------------------------------------------------------------------
+
+FINAL := $(addprefix $(BUILD_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.sdc \
+           6_final_ss.spef 6_final_ff.spef reports/6_final.rpt)
+
+final: $(FINAL)
+
+$(FINAL) &: $(BUILD_DIR)/5_2_route.odb $(call stamp,flow/scripts/final.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+PYTHON_EXE ?= python3
+
+gds: $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(call stamp,flow/scripts/gds.py) $(KIT_STAMP)
+	env time -f 'elapsed %e s, peak %M kB' $(PYTHON_EXE) flow/scripts/gds.py $< $@ \
+	  2>&1 | tee $(LOG_DIR)/6_gds.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each Liberty model is written in a session of its own corner, and the
+# abstract with the slow one.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEWS    := $(addprefix $(VIEW_DIR)/ipe_top,.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .sdc)
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/ipe_top_ss.lib $(VIEW_DIR)/ipe_top.lef &: $(BUILD_DIR)/6_final.odb \
+                                                      $(call stamp,flow/scripts/views.tcl) $(LOAD)
+	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_ss.log
+
+$(VIEW_DIR)/ipe_top_ff.lib: $(BUILD_DIR)/6_final.odb $(call stamp,flow/scripts/views.tcl) $(LOAD)
+	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_ff.log
+
+$(VIEW_DIR)/ipe_top.%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/ipe_top_%.spef: $(BUILD_DIR)/6_final_%.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The M7 feed points of the IR analysis follow the grid, which is fixed from
+# the floorplan on. The committed file is written again from the final
+# database before sign-off, and the two must agree.
+SOURCES_FILE := signoff/ipe_sources.toml
+
+power-sources: $(BUILD_DIR)/2_3_pdn.odb
+	SOURCES_DB=$< SOURCES_OUT=$(SOURCES_FILE) openroad -no_init -exit -threads $(THREADS) \
+	  scripts/power_sources.tcl 2>&1 | tee $(LOG_DIR)/power_sources.log
+
+# The whole chain from a clean checkout, with the thread count pinned, since
+# the placer and the router give other results on other counts. Every check
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_THREADS := 8
+FINAL_CHECK := env CHECK_STAGE=6_final CHECK_DB=$(BUILD_DIR)/6_final.odb \
+               openroad -no_init -exit -threads $(SIGNOFF_THREADS)
+
+signoff:
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) kit views
+	SOURCES_DB=$(BUILD_DIR)/6_final.odb SOURCES_OUT=$(BUILD_DIR)/ipe_sources.toml \
+	  openroad -no_init -exit -threads $(SIGNOFF_THREADS) scripts/power_sources.tcl \
+	  2>&1 | tee $(LOG_DIR)/power_sources.log
+	status=0; \
+	diff $(SOURCES_FILE) $(BUILD_DIR)/ipe_sources.toml || status=1; \
+	signoff run signoff/ipe.toml -j $(SIGNOFF_THREADS) -D build=$(BUILD_DIR) || status=1; \
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(BUILD_DIR)/6_final.gds \
+	  2>&1 | tee $(LOG_DIR)/check_gds_layers.log || status=1; \
+	$(PYTHON_EXE) scripts/check_slvt.py $(BUILD_DIR)/6_final.v 2>&1 | tee $(LOG_DIR)/check_slvt.log || status=1; \
+	$(FINAL_CHECK) scripts/clock_skew.tcl 2>&1 | tee $(LOG_DIR)/clock_skew.log || status=1; \
+	$(FINAL_CHECK) scripts/track_share.tcl 2>&1 | tee $(LOG_DIR)/track_share.log || status=1; \
+	$(FINAL_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_final.log || status=1; \
+	scripts/xcheck.sh --out build/xcheck || status=1; \
+	exit $$status

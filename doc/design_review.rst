@@ -169,10 +169,84 @@ is min(⌊qA/rA⌋, ⌊qB/rB⌋), and the project writes its own simulation mode
 Verilog stub.
 
 The testbench runs in the table pass, except ``ipe_tb test=workload``, whose
-update interval of 8.92 cycles misses the 8.0 limit (run R06 in the run table).
+update interval of 8.20 cycles misses the 8.0 limit (run R11 in the run table).
 The scan shift and capture simulations of DR-10, the IR analysis of DR-12 and
 the global-route congestion map of DR-11 on the present netlist have not been
 run yet. For DR-13 the first synthesis counts lie far above the planned size
 (runs R01 and R02), so the finding stands as a miss of the planned size, not
 only of the ceiling. Later changes to the architecture are reviewed in the same
 way.
+
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave the five cases
+below. Each was turned into a directed sequence of the testbench and run on the
+design, and the sequence is named in the table. Cases that held for the plan
+are given in the project's own words. All sequences below pass on the RTL of
+run R11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 31 22
+
+   * - Case
+     - Failing case in the plan
+     - Outcome
+     - Fix or reason for none
+     - Covered by
+   * - SR-1
+     - A strategy that has just sent a better candidate for a leg withdraws
+       it before its lane's leg copy names it as the source. The lane drops
+       the empty candidate as not from the source, the hub then installs the
+       better price, and the leg keeps a bid with no order behind it.
+     - already handled
+     - The lane's stale-copy guard forwards every candidate of a strategy,
+       leg and side while an earlier candidate of theirs is unanswered and
+       evaluations that may hold an older copy are in flight. Its overflow
+       now also stops new leg reads until it clears.
+     - ``ipe_tb test=rescan``, sequences "challenger withdrawn N cycles
+       after its bid" (N = 1 to 4 and 6, two lanes) and "withdrawal behind a
+       burst of candidates"
+   * - SR-2
+     - Disabling the source of a best, or moving it out of every list, prices
+       nothing, so its implied-in price and its implied-out quotes stay live
+       and block worse correct prices.
+     - fixed
+     - A definition write evaluates its strategy once with its stored book. A
+       disabled strategy withdraws its implied-out sides and sends empty
+       candidates for both legs. A strategy must be disabled before its legs
+       change or it leaves a list (interface specification, section 3.2).
+     - ``ipe_tb test=config_status``, "source of a best disabled, then moved
+       out of the lists"
+   * - SR-3
+     - A walk stalled by egress back-pressure still reads an old list when
+       the leg table is switched and the old words are rewritten for another
+       leg.
+     - already handled
+     - A configuration write waits until the whole block is idle, so the
+       switch is applied only after the walk ends, however long the stall.
+       The interface specification now states that the old words are free
+       once the switch is applied.
+     - ``ipe_tb test=config_status``, "lists moved under a walk stalled near
+       its start" and "... midway"
+   * - SR-4
+     - Two strategies give one leg the same implied-in price, and the first
+       to arrive stays, so the final books and their second-generation prices
+       depend on arrival order.
+     - already handled
+     - Levels are ordered by price, then larger quantity, then lower source
+       strategy (specification, section 2.5), in the lane filter and in
+       ``u_leg_best``, so the final best is the same in every order.
+     - ``ipe_tb test=hazards``, "equal implied-in bids from lanes A and B"
+       (eight lane pairs)
+   * - SR-5
+     - A pending walk also needs the walked leg's real book, which only the
+       leg copy holds, so the plan's leg-copy budget is one read per
+       evaluation short.
+     - already handled
+     - Each lane reads the walked leg once per walk into its walk register.
+       The budget of section 5 of the specification counts these reads.
+     - ``ipe_tb test=workload`` (update interval, a miss of its own)
+

@@ -446,8 +446,9 @@ response that has not been transferred by X is lost. At R+260 both ingress
 links accept a transfer.
 
 After R the block clears its memories in a sweep of 256 cycles, which accounts
-for most of the 260 edges. All words of the lane memories and of the fan-out
-banks are written with 0. All definitions are then disabled, all real and
+for most of the 260 edges. The fan-out banks are written with 0, and so are the
+quantity fields and enable bits of the lane memories. All definitions are then
+disabled, all real and
 implied books are empty and all lists are empty. The leg table, the pending
 bits, all queues, the counters and the best implied-in table are reset. After
 reset no leg has a list and all bests are empty. No quote leaves the block

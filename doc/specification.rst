@@ -331,25 +331,26 @@ equals this state, and where no quote was sent the state is empty.
 Latency is counted from the edge that accepts an update (E1) to the edge that
 accepts its first quote, in an idle block with the egress ready held high. A
 quote accepted at edge En has a latency of n − 1 cycles. The limit is 14
-cycles, and the pipeline is planned for 12. The planned stages of the two paths
-are given below.
+cycles. The plan had 12, and the pipeline takes 13 on both paths. The stages of
+the two paths are given below.
 
 ====  ===============================================  ============================================
 Edge  Leg update to implied-out quote                  Strategy update to implied-in quote
 ====  ===============================================  ============================================
 E1    Input register in ``u_leg_rx``                   Input register in ``u_strat_rx``
-E2    Decode, leg table read, full broadcast launched  Decode, lane select, dispatch register
-E3    Fan-out bank read                                Transport register at the lane input
-E4    Dispatch register, one entry per lane            Definition and strategy book read
-E5    Transport register at the lane input             Leg copy read of leg A
-E6    Definition and strategy book read                Leg copy read of leg B
-E7    Leg copy read of the other leg                   Ratio weighting
-E8    Ratio weighting and sums                         Sums and division by the ratio
-E9    Quantity limit, best-side select                 Quantity limit, filter, lane output register
-E10   Change detection, lane output register           Transport register in ``u_leg_best``
-E11   Transport register in ``u_strat_tx``             Best compare, decision registered
-E12   Arbitration, output register                     Output register in ``u_leg_tx``
-E13   Quote accepted                                   Quote accepted
+E2    Decode, leg table read                           Decode, lane select, dispatch register
+E3    Fan-out bank read, full broadcast launched       Update book slot at the lane input
+E4    Dispatch register, one entry per lane            Definition read
+E5    Transport register at the lane input             Leg copy read of leg B into the walk register
+E6    Definition read                                  Leg copy read of leg A
+E7    Leg copy read of the other leg                   Ratio products, strategy book read
+E8    Ratio products, strategy book read               Sums, quantity limits, numerators
+E9    Sums, quantity limits, numerators                Division by the ratio, filter, lane output
+E10   Best side, change detection, lane output         Candidate queue in ``u_leg_best``
+E11   Transport pair in ``u_strat_tx``                 Pick and table read
+E12   Lane queue with conflation                       Decision registered
+E13   Output register                                  Output register in ``u_leg_tx``
+E14   Quote accepted                                   Quote accepted
 ====  ===============================================  ============================================
 
 A walk entry carries the walked leg, whose record the lane takes from its walk
@@ -367,22 +368,29 @@ when empty.
 3.2 Unit budgets
 ----------------
 
-Each unit is held to the edges below. The latest edges add up to a latency of
-13 cycles, which keeps one cycle in hand against the limit.
+Each unit is held to the edges below. Both paths take 13 cycles, which keeps
+one cycle in hand against the limit.
 
 =========================================  ======  ======  ======  ======
 Boundary                                   Leg     Leg     Strat.  Strat.
-                                           plan    latest  plan    latest
+                                           plan    now     plan    now
 =========================================  ======  ======  ======  ======
 Update accepted, ingress input register    E1      E1      E1      E1
 Dispatch entry in the lane input register  E5      E5      E3      E3
-Result in the lane output register         E10     E11     E9      E10
-Hub transport register                     E11     E12     E10     E11
+Result in the lane output register         E10     E10     E9      E9
+Hub transport register                     E11     E11     E10     E10
 Decision registered in ``u_leg_best``      (none)  (none)  E11     E12
 Egress output register                     E12     E13     E12     E13
 Quote accepted                             E13     E14     E13     E14
 Latency in cycles                          12      13      12      13
 =========================================  ======  ======  ======  ======
+
+Each path gained one stage from a timing report. On the leg path,
+``strat_out_ready`` reached the egress queue entries through the pop and
+conflation logic, 280 ps short after placement in run R08, so lane quotes now
+land in a transport pair and are compared with the queue in the next cycle. On
+the strategy path, the implied-in decision (table read, compare and write) took
+909 ps on the synthesized unit and was split over two stages (632 ps, run R10).
 
 A stage added to either path needs a reason from a timing report.
 
@@ -499,34 +507,43 @@ given below.
    * - Memory
      - Schedule
    * - Leg copy
-     - Broadcasts first, then evaluation reads. A full broadcast from a leg
-       update writes the whole record in one cycle. An implied broadcast from a
-       change of a best carries only the implied half, and it is merged by a
-       read-modify-write, the read in one cycle and the merged word written in
-       the next. The hub sends at most one broadcast in any two consecutive
-       cycles, so a read-modify-write always ends before the next one starts.
+     - Broadcasts first, each in its arrival cycle, then evaluation reads in
+       the free cycles in order. A full broadcast from a leg update writes the
+       whole record in one cycle. An implied broadcast from a change of a best
+       carries only the implied half, and it is merged by a read-modify-write,
+       the read in its arrival cycle and the merged word written in the next.
+       The hub sends at most one broadcast in any two consecutive cycles, so a
+       read-modify-write always ends before the next one starts. A strategy
+       update or a definition evaluation reads leg B once into the walk
+       register and leg A once for each of its two passes.
    * - Strategy book
-     - Evaluation reads first. Changed words wait in a write-back queue, which
-       drains in any cycle without a book read. A strategy update reads the
-       word and writes it back with the new real book, two cycles in all.
+     - Read in the cycle after the leg copy read. A changed word, or the word
+       of a strategy update with its new real book, is written back in the
+       cycle after stage S2, and that cycle takes priority over a read.
    * - Definitions
-     - Evaluation reads. Definition writes arrive only while the block is
-       idle.
+     - Evaluation reads. A definition write arrives only while the block is
+       idle, and the lane then evaluates that strategy once.
    * - Fan-out banks
      - Walker reads, up to two words per cycle from different banks.
        Configuration writes arrive only while the block is idle.
 
 A broadcast received in some cycle is visible to every leg copy read made for a
-dispatch entry received in the same cycle or later. Reads that fall between the
-read and the write of a read-modify-write get the merged word by forwarding.
+dispatch entry received in the same cycle or later.
 
-On the strategy book, the address is compared at each stage from the read to
-the write-back, queue included, and the newest word is forwarded. Back-to-back
-evaluations of one strategy therefore see each other's results, and so do
-back-to-back updates of one leg. A lane starts an evaluation only with room in
-its write-back queue, and it frees the dispatch entry, returning its credit,
-only when the evaluation starts. The walker's credits thus also pace the book
-port.
+The strategy book has no write-back queue and no forwarding. A lane does not
+issue an evaluation of a strategy while an earlier evaluation of the same
+strategy is between its book read and its write-back, so back-to-back
+evaluations of one strategy see each other's results, and so do back-to-back
+updates of one leg. A lane frees a dispatch entry, returning its credit, when
+the entry issues.
+
+The book of a strategy update is held in the lane's update book slot, one per
+lane, which the walker fills only against a separate update credit. The slot is
+freed, and its credit returned, when the second pass of the update has taken
+the book. The update's header keeps its place among the walk entries in the
+dispatch queue (16 entries of 16 bits), so every evaluation sees the writes of
+earlier entries, and back-to-back updates of one strategy are evaluated in
+order.
 
 4.4 Fan-out lists
 -----------------
@@ -560,9 +577,14 @@ estimates c = 0.6 and k = 1 are used.
 The strategy book and the leg copy are single-ported without a write mask. A
 changed evaluation therefore costs the book two cycles, a read and a write, so
 a lane's book needs E(1 + c)/N cycles per update, plus two for each strategy
-update in that lane. A lane's leg copy needs E/N evaluation reads, one full
-write for the leg update and two cycles for each of the k read-modify-writes,
-E/N + 1 + 2k cycles in all. The demand on each resource is derived below.
+update in that lane. A lane's leg copy needs E/N evaluation reads of the other
+leg, one full write for the leg update and two cycles for each of the k
+read-modify-writes. A walk started by a pending bit also needs the real book of
+the walked leg, which only the leg copy holds. Each lane reads it once per
+walk into its walk register and holds it for all the walk's evaluations, so
+the k pending walks add at most k reads, E/N + 1 + 3k cycles in all. A
+strategy update reads both of its legs, two cycles, which count against its
+own book budget. The demand on each resource is derived below.
 
 .. list-table::
    :header-rows: 1
@@ -579,10 +601,10 @@ E/N + 1 + 2k cycles in all. The demand on each resource is derived below.
      - 6.4
      - c ≤ 1 without strategy updates
    * - Leg copy, per lane
-     - E/N + 1 + 2k
+     - E/N + 1 + 3k
      - 8
-     - 7
-     - k ≤ 1.5
+     - 8
+     - k ≤ 1
    * - Definitions, per lane
      - E/N
      - 8
@@ -609,9 +631,16 @@ there, and ``strat_out`` would need 12 beats. The rate therefore holds only
 where part of the evaluations change nothing, as with quantity-only updates
 and prices that stay behind the best, or where conflation merges repeated
 quotes of one strategy side. A burst on one strategy side costs one beat. The
-leg copy allows at most 1.5 best changes per update. The walker reads a list of
-24 entries as 5 words in 3 cycles and dispatches it in 4 cycles when the list
-is balanced over the lanes.
+leg copy allows at most one best change per update at E = 24. The walker reads
+a list of 24 entries as 5 words in 3 cycles and dispatches it in 4 cycles when
+the list is balanced over the lanes.
+
+The workload run of run R11 measured E = 25.80, c = 0.31 and k = 0.49, and an
+update interval of 8.20 cycles, which misses the limit of 8.0. The rate is
+held back by the walker, which starts one walk at a time and waits while a
+lane drains its share of a list, and by each lane's leg-copy port, which
+broadcasts take first and walk-register switches use again. Each lane starts
+an evaluation in about 52% of the cycles.
 
 
 6 Clocks and reset
@@ -642,8 +671,11 @@ by synthesis, and no other logic lies on a clock.
 registered at the west edge and pipelined to each unit as an active-high reset.
 Only control state is reset (valids, states, pointers, credits and counters),
 and datapath registers are not. After reset the memories are cleared by a sweep
-of 256 cycles that writes 0 into all words of the lane memories and fan-out
-banks, and the ingress links hold ready low until edge R+260. The port
+of 256 cycles, and the ingress links hold ready low until edge R+260. The sweep
+writes 0 into every word of the fan-out banks, and into the quantity fields
+and enable bits of the lane memories, which is enough to make every level empty
+and every definition disabled. The other lane fields keep arbitrary values that
+no result can reach, because a level with a quantity of 0 is empty. The port
 behaviour, edge by edge, is given in the IPE Interface Specification,
 section 7.
 
@@ -726,38 +758,38 @@ synthesis settings alone can move the count by half.
 --------------------
 
 The first synthesis at six lanes (run R01) gave 459,133 cells, of which 55,476
-were flip-flops. The units were then reduced without a change of function (the
-lane computes the candidates of one leg per evaluation, the implied-in table
-has one read port per side, and the strategy egress selects from queue heads
-only). The counts below are the flow's mapped netlist at six lanes (run R04)
-and generic Yosys cells of each unit synthesized alone, after the reduction for
-the lane, the table and the strategy egress, and as in run R01 for the others.
+were flip-flops. Three rounds of reduction without a change of function
+followed (runs R04, R10 and R11), together with an area-oriented mapping
+script (run R09). The counts below leave out buffers and ties, as the locked
+``size`` check does. The block figure is the flow's synthesis of run R11, and
+the unit figures come from each unit synthesized alone with the same script.
 
-================  ================  ================  ===========
-Unit              Module            Cells, generic    Flip-flops
-================  ================  ================  ===========
-Evaluation lane   ``ipe_lane``      27,696 each       3,766 each
-Implied-in table  ``ipe_leg_best``  40,143            13,399
-Strategy egress   ``ipe_strat_tx``  13,257            3,429
-Fan-out walker    ``ipe_walker``    9,564             1,481
-Configuration     ``ipe_config``    4,222             1,222
-Leg egress        ``ipe_leg_tx``    2,228             587
-Block, mapped     ``ipe_top``       266,479           about 45,000
-================  ================  ================  ===========
+================  ================  ==========  ===========
+Unit              Module            Cells       Flip-flops
+================  ================  ==========  ===========
+Evaluation lane   ``ipe_lane``      16,287 each 3,013 each
+Implied-in table  ``ipe_leg_best``  25,512      13,287
+Strategy egress   ``ipe_strat_tx``  10,519      3,423
+Fan-out walker    ``ipe_walker``    6,344       958
+Configuration     ``ipe_config``    3,789       1,223
+Leg egress        ``ipe_leg_tx``    2,279       414
+Leg ingress       ``ipe_leg_rx``    712         275
+Strategy ingress  ``ipe_strat_rx``  638         249
+Block, mapped     ``ipe_top``       146,487     37,939
+================  ================  ==========  ===========
 
-The block is about five times the planned size, and its 245,594 logic cells lie
-above the 150,000 that the locked limit allows a synthesized netlist. The plan's
-unit estimates do not hold for one evaluation per lane per cycle. An evaluation
-needs six 36-bit ratio-weighted sums, eight quantity divisions by the leg
-ratios (division by 3 included), two candidate divisions, about twelve wide
-compares and the forwarding of every in-flight write, which is about 12,000
-cells per lane before control. The implied-in table holds 9,200 flip-flops in
-any form, because every macro is taken.
+The block lies under the locked ceiling of 150,000 synthesized cells (1.5
+times the 100,000 of the limits), but about three times the planned 50,000.
+The plan's unit estimates do not hold for one evaluation per lane per cycle.
+An evaluation needs six ratio-weighted sums, four quantity divisions by a
+leg ratio, two candidate divisions, about twelve wide compares and the control
+of its pipeline, which is about 12,000 cells per lane before its registers. The
+implied-in table holds 9,088 flip-flops in any form, because every macro is
+taken, and its six candidate queues another 3,600.
 
 ``N_LANES`` stays at 6, because the macro count of exactly 22 is met only at
-six lanes and a smaller count would not bring the cells near 50,000. The counts
-at 4 and 5 lanes have not been synthesized. The size is an open item of the
-level.
+six lanes. The counts at 4 and 5 lanes have not been synthesized. The distance
+to the planned size is an open item of the level.
 
 
 9 Floorplan

@@ -24,6 +24,9 @@ R05    6d65165           testbench
 R06    9c217cd           testbench
 R07    as R04            placement            266,479    -1,352.5  -7,437,748                              68,546
 R08    6d65165           global route         234,816    -284.1    -730,893       +10.0   174              64,380
+R09    6d65165           placement            204,407    -335.4    -969,086       +2.2                     61,610
+R10    a20e072           placement            166,184    -162.2    -25,140        +6.9                     58,084
+R11    d01a152           placement            159,097    -165.5    -22,271        +6.4                     56,502
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.
@@ -34,4 +37,9 @@ Run    Runs pass   Update interval        Fan-out         c         k
 R02    10 of 12    11.40, then 9.26       33.30, 25.79    0.32      0.56
 R05    11 of 12    9.32                   25.86           0.32      0.49
 R06    11 of 12    8.92                   25.96           0.31      0.50
+R10    11 of 12    8.68                   25.76           0.32      0.49
+R11    10 of 12    8.20                   25.80           0.31      0.49
 =====  ==========  =====================  ==============  ========  ========
+
+From R11 the testbench holds the sequences of the second review and a
+conflation check at a held ``strat_out``, which fails (``test=backpressure``).

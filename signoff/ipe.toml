@@ -1,9 +1,15 @@
-include = "signoff/ipe.limits.toml"
+# The M7 feed points of the IR analysis are written by scripts/power_sources.tcl.
+include = ["signoff/ipe.limits.toml", "signoff/ipe_sources.toml"]
 design = "design.json"
 
+# A trial build is judged with -D build=build/NAME.
+[vars]
+build = "build/ipe"
+
 [files]
-synth = "build/ipe/1_synth.v"
-odb = "build/ipe/6_final.odb"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Functional mode first: it is the main mode.
 [[mode]]

@@ -177,6 +177,22 @@ module ipe_tb;
   // A strategy that must never be priced (second-generation run)
   int           forbidden_id    = -1;
 
+  // Strategies that must send no quote at all, and the implied-in quotes of
+  // one watched leg side in order of arrival
+  bit           untouched       [MODEL_IDS];
+  int           quote_count     [MODEL_IDS][2];
+  int           watch_leg       = -1;
+  bit           watch_side      = 1'b0;
+  level_t       watch_log       [$];
+
+  // Sequences that start from their own reset report a failure and let the
+  // run go on with the next sequence
+  bit           deferring       = 1'b0;
+  bit           sequence_failed = 1'b0;
+  string        sequence_label  = "";
+  string        sequence_faults [$];
+  event         sequence_abort;
+
   //----------------------------------------------------------------------------
   // Status requests
   //----------------------------------------------------------------------------
@@ -216,6 +232,15 @@ module ipe_tb;
   bit     has_book [MODEL_IDS];
 
   localparam int     WORK_PER_LANE = 112;
+
+  localparam int SEQ_WITHDRAWN_CHALLENGER = 0;
+  localparam int SEQ_DISABLED_SOURCE      = 1;
+  localparam int SEQ_LIST_MOVED           = 2;
+  localparam int SEQ_EQUAL_CANDIDATES     = 3;
+  localparam int SEQ_WITHDRAWN_IN_BURST   = 4;
+  localparam int SEQ_HELD_CONFLATION      = 5;
+  localparam int SEQ_DEFINITIONS          = 6;
+  localparam int SEQ_DEFINITION_MEETS     = 7;
   localparam longint TOP           = 64'sd2147483647;
   localparam longint BOTTOM        = -64'sd2147483648;
 
@@ -229,6 +254,15 @@ module ipe_tb;
   class bench;
 
     static function automatic void fail(string reason);
+      if (deferring) begin
+        if (!sequence_failed) begin
+          sequence_failed = 1'b1;
+          sequence_faults.push_back(sequence_label);
+          $display("SEQUENCE FAIL %s: %s [test %s, edge %0d]", sequence_label, reason, test_name, edge_now);
+        end
+        -> sequence_abort;
+        return;
+      end
       if (failed)
         return;
       failed = 1'b1;
@@ -363,6 +397,9 @@ module ipe_tb;
         leg_table_next[x] = '0;
         leg_book_next[x] = '0;
       end
+      for (int id = 0; id < MODEL_IDS; id++)
+        untouched[id] = 1'b0;
+      watch_log.delete();
       for (int w = 0; w < 1024; w++)
         fanout[w] = '0;
       fanout_next   = 0;
@@ -675,6 +712,8 @@ module ipe_tb;
         fail($sformatf("%s is empty with price %0d", where, $signed(quote.level.price)));
       if (!leg_can_change(int'(quote.leg)) && is_empty(previous))
         fail($sformatf("%s for a leg of no enabled strategy", where));
+      if (int'(quote.leg) == watch_leg && quote.side == watch_side)
+        watch_log.push_back(quote.level);
       if (quote.side)
         last_in_offer[quote.leg] = quote.level;
       else
@@ -703,12 +742,16 @@ module ipe_tb;
         fail($sformatf("%s for a strategy that cannot change", where));
       if (id == forbidden_id && quote.level.qty != '0)
         fail($sformatf("%s: the strategy is priced from its own order", where));
+      if (untouched[id])
+        fail($sformatf("%s %s gen %0d, though no input of the strategy changed", where,
+                       level_text(quote.level), quote.generation));
       value.generation = quote.generation;
       value.level      = quote.level;
       if (quote.side)
         last_out_offer[id] = value;
       else
         last_out_bid[id] = value;
+      quote_count[id][quote.side]++;
       out_slots++;
     endfunction
 
@@ -973,14 +1016,14 @@ module ipe_tb;
           continue;
         if (!same_out(last_out_bid[id], out_bid[id])) begin
           mismatches++;
-          if (mismatches == 1)
+          if (mismatches <= 4)
             $display("%s: strategy %0d.%0d bid quoted %s gen %0d, model %s gen %0d", label, id >> 8, id & 255,
                      level_text(last_out_bid[id].level), last_out_bid[id].generation,
                      level_text(out_bid[id].level), out_bid[id].generation);
         end
         if (!same_out(last_out_offer[id], out_offer[id])) begin
           mismatches++;
-          if (mismatches == 1)
+          if (mismatches <= 4)
             $display("%s: strategy %0d.%0d offer quoted %s gen %0d, model %s gen %0d", label, id >> 8, id & 255,
                      level_text(last_out_offer[id].level), last_out_offer[id].generation,
                      level_text(out_offer[id].level), out_offer[id].generation);
@@ -989,13 +1032,13 @@ module ipe_tb;
       for (int x = 0; x < NUM_LEGS; x++) begin
         if (last_in_bid[x] != best_bid[x].level && !(is_empty(last_in_bid[x]) && is_empty(best_bid[x].level))) begin
           mismatches++;
-          if (mismatches == 1)
+          if (mismatches <= 4)
             $display("%s: leg %0d implied bid quoted %s, model %s", label, x,
                      level_text(last_in_bid[x]), level_text(best_bid[x].level));
         end
         if (last_in_offer[x] != best_offer[x].level && !(is_empty(last_in_offer[x]) && is_empty(best_offer[x].level))) begin
           mismatches++;
-          if (mismatches == 1)
+          if (mismatches <= 4)
             $display("%s: leg %0d implied offer quoted %s, model %s", label, x,
                      level_text(last_in_offer[x]), level_text(best_offer[x].level));
         end
@@ -1052,56 +1095,61 @@ module ipe_tb;
     // Lists of listed strategies per leg with the lanes interleaved, written to
     // words from base on and switched in by one leg-table write each
     static function automatic void write_lists(int base);
+      int address;
+      address = base;
+      for (int x = 0; x < NUM_LEGS; x++)
+        address = write_list(x, address);
+      if (address > 1024)
+        fail($sformatf("fan-out lists need %0d words", address));
+      fanout_next = address;
+    endfunction
+
+    // One leg's list from address on, per_word entries to a word with the holes
+    // first, switched in by one leg-table write; returns the next free word
+    static function automatic int write_list(int leg, int address, int per_word = ENTRIES);
       int            members  [$];
       int            per_lane [MODEL_LANES][256];
       int            count    [MODEL_LANES];
       fanout_word_t  word;
       int            slot;
-      int            address;
       int            start;
 
-      address = base;
-      for (int x = 0; x < NUM_LEGS; x++) begin
-        members.delete();
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        count[lane] = 0;
+      for (int id = 0; id < MODEL_IDS; id++)
+        if (listed[id] && (int'(planned[id].leg_a) == leg || int'(planned[id].leg_b) == leg)) begin
+          per_lane[id >> 8][count[id >> 8]] = id;
+          count[id >> 8]++;
+        end
+      for (int rank = 0; rank < 256; rank++)
         for (int lane = 0; lane < MODEL_LANES; lane++)
-          count[lane] = 0;
-        for (int id = 0; id < MODEL_IDS; id++)
-          if (listed[id] && (int'(planned[id].leg_a) == x || int'(planned[id].leg_b) == x)) begin
-            per_lane[id >> 8][count[id >> 8]] = id;
-            count[id >> 8]++;
-          end
-        for (int rank = 0; rank < 256; rank++)
-          for (int lane = 0; lane < MODEL_LANES; lane++)
-            if (rank < count[lane])
-              members.push_back(per_lane[lane][rank]);
+          if (rank < count[lane])
+            members.push_back(per_lane[lane][rank]);
 
-        if (members.size() == 0) begin
-          if (leg_table_next[x] != '0)
-            write_leg_table(x, 11'd0);
-          continue;
-        end
-
-        start = address;
-        word  = '0;
-        slot  = 0;
-        for (int m = 0; m < members.size(); m++) begin
-          word.entry[slot].valid = 1'b1;
-          word.entry[slot].lane  = 3'(members[m] >> 8);
-          word.entry[slot].index = 8'(members[m] & 255);
-          slot++;
-          if (slot == ENTRIES || m == members.size() - 1) begin
-            word.last = (m == members.size() - 1);
-            send_config(CFG_FANOUT, address, word);
-            address++;
-            word = '0;
-            slot = 0;
-          end
-        end
-        write_leg_table(x, {1'b1, 10'(start)});
+      if (members.size() == 0) begin
+        if (leg_table_next[leg] != '0)
+          write_leg_table(leg, 11'd0);
+        return address;
       end
-      if (address > 1024)
-        fail($sformatf("fan-out lists need %0d words", address));
-      fanout_next = address;
+
+      start = address;
+      word  = '0;
+      slot  = ENTRIES - per_word;
+      for (int m = 0; m < members.size(); m++) begin
+        word.entry[slot].valid = 1'b1;
+        word.entry[slot].lane  = 3'(members[m] >> 8);
+        word.entry[slot].index = 8'(members[m] & 255);
+        slot++;
+        if (slot == ENTRIES || m == members.size() - 1) begin
+          word.last = (m == members.size() - 1);
+          send_config(CFG_FANOUT, address, word);
+          address++;
+          word = '0;
+          slot = ENTRIES - per_word;
+        end
+      end
+      write_leg_table(leg, {1'b1, 10'(start)});
+      return address;
     endfunction
 
     static function automatic void write_leg_table(int leg, logic [10:0] entry);
@@ -1597,6 +1645,8 @@ module ipe_tb;
     endtask
 
     static task automatic test_rescan();
+      int challengers [2];
+      int delays      [5] = '{1, 2, 3, 4, 6};
       int s1;
       int s2;
       int s3;
@@ -1646,6 +1696,15 @@ module ipe_tb;
       end
       check_bests("rescan end");
       $display("rescan: worst first quote %0d cycles", latency_worst);
+
+      challengers[0] = strategy_id(4, 1);
+      challengers[1] = strategy_id(5, 2);
+      foreach (challengers[c])
+        foreach (delays[d])
+          run_sequence($sformatf("challenger %0d.%0d withdrawn %0d cycles after its bid",
+                                 challengers[c] >> 8, challengers[c] & 255, delays[d]),
+                       SEQ_WITHDRAWN_CHALLENGER, challengers[c], delays[d]);
+      run_sequence("withdrawal behind a burst of candidates", SEQ_WITHDRAWN_IN_BURST);
     endtask
 
     //--------------------------------------------------------------------------
@@ -1653,6 +1712,7 @@ module ipe_tb;
     //--------------------------------------------------------------------------
 
     static task automatic test_hazards();
+      int    lane_pairs [8][2] = '{'{0, 5}, '{1, 1}, '{2, 3}, '{3, 4}, '{4, 5}, '{5, 5}, '{5, 0}, '{4, 2}};
       book_t book;
       int    target;
       int    sources [MODEL_LANES];
@@ -1731,6 +1791,10 @@ module ipe_tb;
         settle_and_check($sformatf("DR-7 leg 31 moves %0d", round));
       end
       check_bests("hazards end");
+
+      foreach (lane_pairs[p])
+        run_sequence($sformatf("equal implied-in bids from lanes %0d and %0d", lane_pairs[p][0], lane_pairs[p][1]),
+                     SEQ_EQUAL_CANDIDATES, lane_pairs[p][0], lane_pairs[p][1]);
     endtask
 
     //--------------------------------------------------------------------------
@@ -1906,6 +1970,9 @@ module ipe_tb;
       strat_gap_max = 0;
       settle_and_check("random ready");
       check_bests("backpressure end");
+
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        run_sequence($sformatf("conflation in lane %0d at a held strat_out", lane), SEQ_HELD_CONFLATION, lane);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2155,6 +2222,12 @@ module ipe_tb;
       settle_and_check("DR-9 end");
       $display("config_status: longest wait for a status response %0d cycles", status_wait_max);
       check_bests("configuration end");
+
+      run_sequence("source of a best disabled, then moved out of the lists", SEQ_DISABLED_SOURCE);
+      run_sequence("lists moved under a walk stalled near its start", SEQ_LIST_MOVED, 0);
+      run_sequence("lists moved under a walk stalled midway", SEQ_LIST_MOVED, 12);
+      run_sequence("definition writes among updates", SEQ_DEFINITIONS);
+      run_sequence("definition write meeting a strategy update", SEQ_DEFINITION_MEETS);
     endtask
 
     static task automatic wait_leg_accepts(longint target, int limit);
@@ -2359,6 +2432,501 @@ module ipe_tb;
       end
     endtask
 
+    //--------------------------------------------------------------------------
+    // Sequences from their own reset
+    //--------------------------------------------------------------------------
+
+    static task automatic fresh_block();
+      outputs_ready();
+      leg_gap_max   = 0;
+      strat_gap_max = 0;
+      pace_enable   = 1'b0;
+      forbidden_id  = -1;
+      reset_block(2, 1'b0);
+      wait_clear_done();
+    endtask
+
+    // A failure ends only the sequence, and the run reports it at its end
+    static task automatic run_sequence(string label, int which, int first = 0, int second = 0);
+      fresh_block();
+      sequence_label  = label;
+      sequence_failed = 1'b0;
+      deferring       = 1'b1;
+      fork
+        sequence_body(which, first, second);
+        @(sequence_abort);
+      join_any
+      disable fork;
+      deferring = 1'b0;
+      watch_leg = -1;
+      if (!sequence_failed)
+        $display("SEQUENCE PASS %s", label);
+    endtask
+
+    static task automatic sequence_body(int which, int first, int second);
+      case (which)
+        SEQ_WITHDRAWN_CHALLENGER: withdrawn_challenger(first, second);
+        SEQ_DISABLED_SOURCE:      disabled_source();
+        SEQ_LIST_MOVED:           list_moved_under_walk(first);
+        SEQ_EQUAL_CANDIDATES:     equal_candidates(first, second);
+        SEQ_WITHDRAWN_IN_BURST:   withdrawn_behind_burst();
+        SEQ_HELD_CONFLATION:      held_conflation(first);
+        SEQ_DEFINITION_MEETS:     definition_meets_update();
+        default:                  definitions_among_updates();
+      endcase
+    endtask
+
+    static function automatic void watch(int leg, bit side);
+      watch_leg  = leg;
+      watch_side = side;
+      watch_log.delete();
+    endfunction
+
+    static function automatic string watch_text();
+      string text;
+      text = "";
+      foreach (watch_log[i])
+        text = {text, (i == 0) ? "" : ", ", level_text(watch_log[i])};
+      return (text == "") ? "nothing" : text;
+    endfunction
+
+    // Two updates of one strategy accepted exactly delay cycles apart
+    static task automatic send_strat_apart(int id, book_t first, book_t second, int delay);
+      longint first_edge;
+      send_strat(id, first);
+      wait_links_empty();
+      first_edge = last_strat_accept_edge;
+      steps(delay - 1);
+      send_strat(id, second);
+      wait_links_empty();
+      require(last_strat_accept_edge - first_edge == delay,
+              $sformatf("updates accepted %0d cycles apart, %0d planned", last_strat_accept_edge - first_edge, delay));
+    endtask
+
+    // Status reads of the two bests of one leg, compared with the model
+    static task automatic check_leg_bests(int leg);
+      logic [7:0] tag;
+      outputs_ready();
+      settle();
+      tag                = send_status(STS_BEST_BID, leg, 1'b1);
+      tag_best[tag]      = best_bid[leg];
+      tag_best_used[tag] = 1'b1;
+      tag                = send_status(STS_BEST_OFFER, leg, 1'b1);
+      tag_best[tag]      = best_offer[leg];
+      tag_best_used[tag] = 1'b1;
+      wait_responses();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: a challenger that withdraws its candidate
+    //--------------------------------------------------------------------------
+
+    // Leg 20 has its implied bid 95 x 10 from S1 = 20 - 21 (lane 2). The
+    // challenger, 20 - 22 (lane 4) or 23 - 20 (lane 5), bids 98 x 10 for leg 20
+    // and withdraws it delay cycles later. Thirty strategies on leg 20 without
+    // books make the rescan long.
+    static task automatic withdrawn_challenger(int challenger, int delay);
+      int    s1;
+      book_t offered;
+
+      s1 = strategy_id(2, 0);
+      define(s1, 20, 21, 1, 1, 1000);
+      define(strategy_id(4, 1), 20, 22, 1, 1, 1000);
+      define(strategy_id(5, 2), 23, 20, 1, 1, 1000);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int k = 0; k < 5; k++)
+          define(strategy_id(lane, 10 + k), (k % 2 == 0) ? 20 : 30 + k, (k % 2 == 0) ? 30 + k : 20, 1, 1, 1000);
+      write_lists(0);
+      send_leg(20, make_book(200, 100, 210, 100));
+      for (int x = 21; x < 24; x++)
+        send_leg(x, make_book(90, 100, 95, 100));
+      for (int x = 30; x < 35; x++)
+        send_leg(x, make_book(10, 100, 12, 100));
+      send_strat(s1, make_book(5, 10, 0, 0));
+      settle_and_check("opening");
+      require(last_in_bid[20] == make_level_of(95, 10),
+              $sformatf("leg 20 implied bid %s before the challenge, expected 95 x 10", level_text(last_in_bid[20])));
+
+      watch(20, 1'b0);
+      if (int'(planned[challenger].leg_a) == 20)
+        offered = make_book(8, 10, 0, 0);
+      else
+        offered = make_book(0, 0, -8, 10);
+      send_strat_apart(challenger, offered, '0, delay);
+      settle_and_check("challenge");
+      require(watch_log.size() == 3 && watch_log[0] == make_level_of(98, 10) && is_empty(watch_log[1]) &&
+              watch_log[2] == make_level_of(95, 10),
+              $sformatf("leg 20 implied bids quoted %s, expected 98 x 10, empty, 95 x 10", watch_text()));
+      check_leg_bests(20);
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: the source of a best is disabled and leaves the lists
+    //--------------------------------------------------------------------------
+
+    // S = 20 - 21 (lane 3) gives leg 20 its implied bid 100 x 20 and leg 21 its
+    // implied offer 150 x 20, and T = 20 - 22 (lane 1) has the next bid, 97 x 20
+    static task automatic disabled_source();
+      int s;
+      int t;
+      int address;
+
+      s = strategy_id(3, 10);
+      t = strategy_id(1, 5);
+      define(s, 20, 21, 1, 1, 1000);
+      define(t, 20, 22, 1, 1, 1000);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int k = 0; k < 4; k++)
+          define(strategy_id(lane, 20 + k), (k < 2) ? 20 : 21, 30 + 4 * lane + k, 1, 1, 1000);
+      write_lists(0);
+      send_leg(20, make_book(150, 50, 160, 50));
+      send_leg(21, make_book(90, 100, 95, 100));
+      send_leg(22, make_book(90, 100, 95, 100));
+      for (int x = 30; x < 54; x++)
+        send_leg(x, make_book(40, 100, 45, 100));
+      send_strat(s, make_book(10, 20, 0, 0));
+      send_strat(t, make_book(7, 20, 0, 0));
+      settle_and_check("opening");
+      require(last_in_bid[20] == make_level_of(100, 20) && last_in_offer[21] == make_level_of(150, 20) &&
+              !is_empty(last_out_bid[s].level) && !is_empty(last_out_offer[s].level),
+              "opening state not as planned");
+
+      // Disable S with its legs kept, then move both lists without it
+      define(s, 20, 21, 1, 1, 1000, 1'b0, 0, 1'b0);
+      address = write_list(20, fanout_next);
+      address = write_list(21, address);
+      fanout_next = address;
+      settle_and_check("disabled and moved");
+      require(last_in_bid[20] == make_level_of(97, 20),
+              $sformatf("leg 20 implied bid %s, expected 97 x 20 from strategy %0d.%0d",
+                        level_text(last_in_bid[20]), t >> 8, t & 255));
+      require(is_empty(last_in_offer[21]),
+              $sformatf("leg 21 implied offer %s, expected empty", level_text(last_in_offer[21])));
+      require(is_empty(last_out_bid[s].level) && is_empty(last_out_offer[s].level),
+              $sformatf("disabled strategy still quoted at %s / %s",
+                        level_text(last_out_bid[s].level), level_text(last_out_offer[s].level)));
+      check_bests("disabled and moved");
+
+      // Walks of both legs after the switch must not reach S
+      untouched[s] = 1'b1;
+      send_leg(20, make_book(151, 50, 160, 50));
+      send_leg(21, make_book(90, 100, 94, 100));
+      settle_and_check("walks of both legs");
+      check_bests("walks of both legs");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: lists moved while a walk is stalled
+    //--------------------------------------------------------------------------
+
+    // Leg 24 is in 40 strategies of lane 1 and its list stands alone at words
+    // 600 to 607. strat_out is held, so a walk of leg 24 stalls, while leg 24's
+    // list moves to words 300 on and leg 25's list (12 strategies over all
+    // lanes, one entry to a word) is written over words 600 to 611. strat_out
+    // may be let go for a few cycles first, to stall the walk further on.
+    static task automatic list_moved_under_walk(int released);
+      int          others [$];
+      logic [31:0] evaluations;
+
+      for (int k = 0; k < 40; k++)
+        define(strategy_id(1, 100 + k), 24, 30 + k % 6, 1, 1, 1000);
+      for (int k = 0; k < 12; k++) begin
+        define(strategy_id(k % MODEL_LANES, 150 + k), 25, 36 + k % 4, 1, 1, 1000);
+        others.push_back(strategy_id(k % MODEL_LANES, 150 + k));
+      end
+      write_lists(0);
+      void'(write_list(24, 600));
+      send_leg(24, make_book(1000, 100, 1004, 100));
+      send_leg(25, make_book(2000, 100, 2004, 100));
+      for (int x = 30; x < 40; x++)
+        send_leg(x, make_book(500 + x, 100, 503 + x, 100));
+      settle_and_check("opening");
+
+      // Stall the walk part way
+      evaluations    = counters_b[0];
+      strat_out_mode = READY_OFF;
+      send_leg(24, make_book(1001, 100, 1003, 100));
+      wait_links_empty();
+      steps(100);
+      if (released > 0) begin
+        strat_out_mode = READY_ON;
+        steps(released);
+        strat_out_mode = READY_OFF;
+        steps(100);
+      end
+      void'(send_status(STS_COUNTERS_B, 0, 1'b0));
+      wait_responses();
+      require(strat_out_valid === 1'b1 && counters_b[0] != evaluations && counters_b[0] - evaluations < 40,
+              $sformatf("walk not stalled part way, %0d of 40 strategies evaluated", counters_b[0] - evaluations));
+      $display("%s: walk of leg 24 stalled after %0d of 40 evaluations", sequence_label, counters_b[0] - evaluations);
+
+      foreach (others[i])
+        untouched[others[i]] = 1'b1;
+      void'(write_list(24, 300, 2));
+      void'(write_list(25, 600, 1));
+      steps(300);
+      outputs_ready();
+      settle_and_check("lists moved");
+      foreach (others[i])
+        untouched[others[i]] = 1'b0;
+
+      // Walks of both new lists
+      evaluations = counters_b[0];
+      send_leg(24, make_book(1000, 100, 1004, 100));
+      settle_and_check("walk of the new list of leg 24");
+      require(counters_b[0] - evaluations == 40,
+              $sformatf("walk of leg 24 evaluated %0d, its list holds 40", counters_b[0] - evaluations));
+      evaluations = counters_b[0];
+      send_leg(25, make_book(2001, 100, 2003, 100));
+      settle_and_check("walk of the new list of leg 25");
+      require(counters_b[0] - evaluations == 12,
+              $sformatf("walk of leg 25 evaluated %0d, its list holds 12", counters_b[0] - evaluations));
+      check_bests("new lists");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: equal implied-in candidates in every arrival order
+    //--------------------------------------------------------------------------
+
+    // S1 = 40 - 41 and S2 = 40 - 42 in the given lanes both bid 100 for leg 40.
+    // T1 = 40 - 41 and T2 = 40 - 42 have no book, and their bids are second
+    // generation from leg 40's implied bid, usable only with the other origin.
+    static task automatic equal_candidates(int lane_1, int lane_2);
+      int    s1;
+      int    s2;
+      int    qty_1;
+      int    qty_2;
+      string variant;
+      book_t book_1;
+      book_t book_2;
+      book_t leg_b;
+      book_t leg_c;
+
+      s1 = strategy_id(lane_1, 30);
+      s2 = strategy_id(lane_2, 31);
+      define(s1, 40, 41, 1, 1, 1000);
+      define(s2, 40, 42, 1, 1, 1000);
+      define(strategy_id(3, 40), 40, 41, 1, 1, 1000);
+      define(strategy_id(0, 41), 40, 42, 1, 1, 1000);
+      write_lists(0);
+      leg_b = make_book(90, 100, 95, 100);
+      leg_c = make_book(80, 100, 85, 100);
+
+      for (int mode = 0; mode < 3; mode++) begin
+        qty_1  = (mode == 0) ? 10 : (mode == 1) ? 20 : 15;
+        qty_2  = (mode == 0) ? 20 : (mode == 1) ? 10 : 15;
+        book_1 = make_book(10, qty_1, 0, 0);
+        book_2 = make_book(20, qty_2, 0, 0);
+        for (int order = 0; order < 6; order++) begin
+          variant = $sformatf("quantities %0d and %0d, order %0d", qty_1, qty_2, order);
+
+          // Starting point
+          send_leg(41, (order == 4) ? make_book(0, 0, 95, 100) : leg_b);
+          send_leg(42, (order == 5) ? make_book(0, 0, 85, 100) : leg_c);
+          send_strat(s1, (order == 4) ? book_1 : '0);
+          send_strat(s2, (order == 5) ? book_2 : '0);
+          settle_and_check({variant, ", start"});
+
+          case (order)
+            0: begin
+              send_strat(s1, book_1);
+              settle_and_check({variant, ", first"});
+              send_strat(s2, book_2);
+            end
+            1: begin
+              send_strat(s2, book_2);
+              settle_and_check({variant, ", first"});
+              send_strat(s1, book_1);
+            end
+            2: begin
+              send_strat(s1, book_1);
+              send_strat(s2, book_2);
+            end
+            3: begin
+              send_strat(s2, book_2);
+              send_strat(s1, book_1);
+            end
+            4: begin
+              send_leg(41, leg_b);
+              send_strat(s2, book_2);
+            end
+            default: begin
+              send_leg(42, leg_c);
+              send_strat(s1, book_1);
+            end
+          endcase
+          wait_links_empty();
+          if (order >= 4)
+            require(last_leg_accept_edge == last_strat_accept_edge,
+                    $sformatf("%s: leg and strategy updates accepted at edges %0d and %0d", variant,
+                              last_leg_accept_edge, last_strat_accept_edge));
+          settle_and_check(variant);
+          check_leg_bests(40);
+        end
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: a withdrawal behind a burst of candidates
+    //--------------------------------------------------------------------------
+
+    // Lane 3 holds S0 to S9 = (30 + k) - 50 with bids of 5 x 10. A bid on leg
+    // 50 gives all ten of them a candidate at once, and S9 withdraws its bid
+    // delay cycles later, when more candidates of the lane are still unanswered
+    // than the lane can name one by one.
+    static task automatic withdrawn_behind_burst();
+      int last;
+
+      for (int k = 0; k < 10; k++)
+        define(strategy_id(3, 40 + k), 30 + k, 50, 1, 1, 1000);
+      write_lists(0);
+      for (int k = 0; k < 10; k++) begin
+        send_leg(30 + k, make_book(200, 100, 210, 100));
+        send_strat(strategy_id(3, 40 + k), make_book(5, 10, 0, 0));
+      end
+      send_leg(50, make_book(0, 0, 60, 100));
+      settle_and_check("opening");
+
+      last = strategy_id(3, 49);
+      for (int delay = 0; delay <= 30; delay++) begin
+        send_leg(50, make_book(90, 100, 60, 100));
+        wait_links_empty();
+        steps(delay);
+        send_strat(last, '0);
+        settle_and_check($sformatf("withdrawal %0d cycles after the leg update", delay));
+        check_leg_bests(39);
+        send_leg(50, make_book(0, 0, 60, 100));
+        send_strat(last, make_book(5, 10, 0, 0));
+        settle_and_check($sformatf("restored after %0d cycles", delay));
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: conflation at a held strat_out
+    //--------------------------------------------------------------------------
+
+    // S0 to S2 in the lane have private legs (A = 10 + k, B = 20 + k), so a
+    // move of one leg changes one side of one strategy. T in another lane fills
+    // strat_out first, and the quotes of S0 to S2 wait in the lane queue, where
+    // a newer value of a strategy side must replace the waiting one and a value
+    // of the other side must not. Seven quotes stay within the lane's eight
+    // quote credits, so the lane never stops.
+    static task automatic held_conflation(int lane);
+      int t;
+      int ids      [3];
+      int legs     [7] = '{10, 11, 22, 12, 22, 11, 10};
+      int expected [3][2] = '{'{1, 0}, '{1, 0}, '{1, 1}};
+
+      t = strategy_id((lane + 3) % MODEL_LANES, 7);
+      define(t, 30, 31, 1, 1, 1000);
+      for (int k = 0; k < 3; k++) begin
+        ids[k] = strategy_id(lane, 10 + k);
+        define(ids[k], 10 + k, 20 + k, 1, 1, 1000);
+      end
+      write_lists(0);
+      for (int k = 0; k < 3; k++) begin
+        send_leg(10 + k, make_book(100, 50, 110, 50));
+        send_leg(20 + k, make_book(40, 50, 45, 50));
+      end
+      send_leg(30, make_book(100, 50, 110, 50));
+      send_leg(31, make_book(40, 50, 45, 50));
+      settle_and_check("opening");
+
+      // Bid of S0, bid of S1, offer and bid of S2, then newer values of the
+      // offer of S2, the bid of S1 and the bid of S0
+      strat_out_mode = READY_OFF;
+      send_leg(30, make_book(101, 50, 110, 50));
+      wait_links_empty();
+      steps(40);
+      require(strat_out_valid === 1'b1, "nothing waiting at the held strat_out");
+      foreach (legs[i]) begin
+        if (legs[i] < 20)
+          send_leg(legs[i], make_book(101 + i, 50, 110, 50));
+        else
+          send_leg(legs[i], make_book(41 + i, 50, 45, 50));
+        wait_links_empty(400);
+        steps(40);
+      end
+
+      for (int id = 0; id < MODEL_IDS; id++) begin
+        quote_count[id][0] = 0;
+        quote_count[id][1] = 0;
+      end
+      outputs_ready();
+      settle_and_check("released");
+      require(quote_count[t][0] == 1 && quote_count[t][1] == 0,
+              $sformatf("strategy %0d.7 sent %0d bid and %0d offer quotes after the release, expected 1 and 0",
+                        t >> 8, quote_count[t][0], quote_count[t][1]));
+      for (int k = 0; k < 3; k++)
+        require(quote_count[ids[k]][0] == expected[k][0] && quote_count[ids[k]][1] == expected[k][1],
+                $sformatf("strategy %0d.%0d sent %0d bid and %0d offer quotes after the release, expected %0d and %0d",
+                          lane, 10 + k, quote_count[ids[k]][0], quote_count[ids[k]][1], expected[k][0],
+                          expected[k][1]));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: definition writes among updates
+    //--------------------------------------------------------------------------
+
+    // The small configuration, with new ratios, caps and enables written
+    // between the updates of both links and never after a quiet point
+    static task automatic definitions_among_updates();
+      int         id;
+      strat_def_t def;
+
+      small_config(16);
+      small_opening();
+      settle_and_check("opening");
+      for (int round = 0; round < 4; round++) begin
+        repeat (120) begin
+          small_update();
+          if (chance(12)) begin
+            id  = strategy_id(random_range(0, MODEL_LANES - 1), random_range(0, 15));
+            def = planned[id];
+            define(id, def.leg_a, def.leg_b, random_range(1, 3), random_range(1, 3), random_range(5, 60),
+                   chance(85));
+          end
+        end
+        settle_and_check($sformatf("round %0d", round));
+        check_bests($sformatf("round %0d", round));
+      end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: a definition write meeting a strategy update
+    //--------------------------------------------------------------------------
+
+    // S = 0 - 1 and D = 2 - 3 share lane 2. A strategy update of S arrives from
+    // 3 cycles before to 3 cycles after a new cap for D, so that the write would
+    // meet the evaluation of S if it did not wait for an idle block.
+    static task automatic definition_meets_update();
+      int s;
+      int d;
+
+      s = strategy_id(2, 5);
+      d = strategy_id(2, 6);
+      define(s, 0, 1, 1, 1, 1000);
+      define(d, 2, 3, 1, 1, 1000);
+      write_lists(0);
+      for (int x = 0; x < 4; x++)
+        send_leg(x, make_book(100 + 10 * x, 50, 104 + 10 * x, 50));
+      send_strat(s, make_book(-12, 20, -8, 20));
+      settle_and_check("opening");
+
+      for (int offset = -3; offset <= 3; offset++) begin
+        if (offset < 0) begin
+          send_strat(s, make_book(-12 + offset, 20, -8, 20));
+          steps(-offset);
+        end
+        define(d, 2, 3, 1, 1, 20 + offset + 3);
+        if (offset >= 0) begin
+          steps(offset);
+          send_strat(s, make_book(-12 + offset, 20, -8, 20));
+        end
+        settle_and_check($sformatf("strategy update %0d cycles after the definition write", offset));
+      end
+    endtask
+
   endclass
 
   //----------------------------------------------------------------------------
@@ -2367,8 +2935,10 @@ module ipe_tb;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (cycle > cycle_limit && !failed)
+    if (cycle > cycle_limit && !failed) begin
+      deferring = 1'b0;
       bench::fail("watchdog: run did not finish");
+    end
   end
 
   always @(negedge clk_core) begin
@@ -2423,6 +2993,14 @@ module ipe_tb;
       "random":        bench::test_random();
       default:         bench::fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if (sequence_faults.size() > 0) begin
+      string names;
+      names = "";
+      foreach (sequence_faults[i])
+        names = {names, (i == 0) ? "" : "; ", sequence_faults[i]};
+      bench::fail($sformatf("%0d sequence(s) failed: %s", sequence_faults.size(), names));
+    end
 
     if (!failed) begin
       $display("run %s: %0d cycles, %0d leg and %0d strategy packets, %0d implied-in and %0d implied-out quotes",

@@ -1,0 +1,76 @@
+# ==============================================================================
+# global_route.tcl
+# Global route, antennas and repair on routed parasitics
+# ==============================================================================
+
+source flow/scripts/load.tcl
+load_corner_stage 4_cts
+estimate_parasitics -placement
+read_flow_sdc
+file mkdir $build_dir/reports
+set report $build_dir/reports/5_1_grt.rpt
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# The lower layers are held back more than the upper ones, because pin access
+# and the cell rails crowd them and the detailed router then needs the room.
+# M4 keeps more of its tracks, since the channels in front of the SRAM pins
+# overflowed there in the congestion map.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.15
+
+set congestion $build_dir/reports/5_1_congestion.rpt
+global_route -congestion_report_file $congestion -verbose
+
+estimate_parasitics -global_routing
+close [open $report w]
+report_corner_slack routed $report
+
+# ------------------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_setup
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+
+# ASAP7's LEFs give no antenna rules and the kit has no diode, so the checker
+# finds nothing and repair has nothing to insert. Repair still runs wherever
+# the checker reports a net, and fails there for want of a diode.
+set antenna_nets [check_antennas -report_file $build_dir/reports/5_1_antennas.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+  set antenna_nets [check_antennas -report_file $build_dir/reports/5_1_antennas.rpt]
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_corner_slack repair $report
+tee -append -file $report {report_design_area}
+tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts "global_route: $antenna_nets nets break antenna rules"
+
+save_stage 5_1_grt

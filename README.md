@@ -4,34 +4,34 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-The picture shows the placed block of run R08 (`make image`, scaled down with ImageMagick): lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
+The picture shows the placed block of run R11 (`make image`, scaled down with ImageMagick): lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement are in place; routing, GDS and the full `signoff` run have not been made. The testbench figures below come from commit 9c217cd (run R06), and the synthesis and placement figures from run R08 (the RTL of commit 6d65165). `runs/README.rst` lists every run.
+The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement are in place, and the back-end stages (timing repair, clock tree, routing, fill, GDS, hand-off views and `make signoff`) are written but have not yet taken a netlist to GDS. RTL freeze has not been declared. The figures below come from commit d01a152 (runs R11), except where a row names another run. `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle latency, first quote after its update | at most 14 cycles | 12 cycles (both paths) | R06, `ipe_tb test=latency_leg`, `latency_strat` | met |
-| Sustained update interval | at most 8.0 cycles | 8.92 cycles | R06, `ipe_tb test=workload` | open |
-| Evaluations per accepted update (workload) | at least 24.0 | 25.96 | R06 | met |
-| Changed share c, implied-in changes k | recorded | 0.31, 0.50 | R06 | recorded |
-| Testbench runs | 12 of 12 pass | 11 of 12 (workload rate) | R06 | open |
-| Control outputs known after reset (Icarus, four-state) | none unknown | none in 893 edges | R06, `make xcheck` | met |
-| Planned size | about 50,000 placed cells | 234,816 synthesized cells, 43,229 of them scan flops | R08 | open (about 5 times the plan) |
-| Synthesized logic cells (`size` bar, 1.5 x 100,000) | at most 150,000 | 218,258 | R08 | open |
-| Macros | 22 | 22 | R08 | met |
-| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -284.1 ps (TNS -731 ns), hold +10.0 ps | R08 | open |
-| Global-route overflow | 0 | 174, all on M4 ([map](doc/images/ipe_congestion.png)) | R08 | open |
-| Starting utilization, outline | 52%, 4:1 | 52.07%, 734.40 x 183.60 um | R08, `make check-floorplan` | met |
-| Scan chains | 16, equal within one flop | 16 of 2,701 or 2,702 flops (43,229) | R08, `make check-floorplan` | met |
+| Idle latency, first quote after its update | at most 14 cycles | 13 cycles (both paths) | R11, `ipe_tb test=latency_leg`, `latency_strat` | met |
+| Sustained update interval | at most 8.0 cycles | 8.20 cycles | R11, `ipe_tb test=workload` | open |
+| Evaluations per accepted update (workload) | at least 24.0 | 25.80 | R11 | met |
+| Changed share c, implied-in changes k | recorded | 0.31, 0.49 | R11 | recorded |
+| Testbench runs | 12 of 12 pass | 10 of 12 (workload rate, conflation at a held `strat_out`) | R11 | open |
+| Second-review cases SR-1 to SR-5 | covered by a test | all sequences pass | R11, `doc/design_review.rst` | met |
+| Control outputs known after reset (Icarus, four-state) | none unknown | none | R11, `make xcheck` | met |
+| Synthesized cells (`size` bar, 1.5 x 100,000, buffers and ties aside) | at most 150,000 | 146,487 (159,097 in all, 37,939 flip-flops) | R11 | met |
+| Planned size | about 50,000 placed cells | about three times the plan | R11 | open |
+| Macros | 22 | 22 | R11 | met |
+| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -165.5 ps before repair (TNS -22.3 ns), hold +6.4 ps | R11 | open |
+| Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.75% | R11 | met |
+| Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R11 | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | not run | | open |
-| SLVT share of cells | at most 28% | not measured | | open |
+| SLVT share of cells | at most 28% | not measured on a routed netlist | | open |
 | Static IR drop per rail | within 3% | not run | | open |
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
 
-The open items also stand in `signoff/pending`. The block is about five times the planned 50,000 cells: the plan's 5,000 cells per lane and 12,000 for the implied-in table do not hold for the function at one evaluation per lane per cycle (runs R01 to R04, specification section 8.1), and the placed timing misses by far more than 5% of the period. The clock tree, detailed routing, the GDS, the IR analysis, the scan shift simulation and the full `signoff` run have not been made.
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The placed timing misses the 5% bar before the repair stage; the worst paths run from the lane's stage 2 through the best-side compare and change decision into the quote register. The update interval missed 8.0 in three attempts (runs R06, R10, R11). While `strat_out` is held, the strategy egress sends the first two waiting quotes of a lane even when newer ones replaced them, which the testbench catches (`test=backpressure`). The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time; it passed on the netlist of run R08.
 
 ## Test command
 
@@ -39,7 +39,7 @@ The open items also stand in `signoff/pending`. The block is about five times th
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. It builds and checks the reduced kit, runs the Icarus reset check and runs `signoff run signoff/ipe.toml --only lock,design,bench` (about one minute in all). Mutants join once every testbench run passes. `make ci-full` adds the flow from synthesis through global placement and scan stitching with the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check, and `signoff run --early` on the placed database. Its checks passed on run R08, but it is not in CI yet, because synthesis, global placement and the mode checks take over an hour at this size.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It takes about 40 minutes on eight threads. Mutants join once every testbench run passes, and coverage at RTL freeze.
 
 ## Tools
 
