@@ -153,9 +153,9 @@ CI_STAGE := 3_2_scan_stitch
 CHECK_MODES := grid flow func capture shift
 
 ci-flow: $(BUILD_DIR)/$(CI_STAGE).odb
-	printf '%s\n' $(CHECK_MODES) | xargs -P 5 -I MODE sh -c \
-	  'CHECK_STAGE=$(CI_STAGE) CHECK_MODE=MODE openroad -no_init -exit -threads 2 \
-	     flow/scripts/check_flow.tcl > $(LOG_DIR)/check_flow_MODE.log 2>&1'; \
+	printf '%s\n' $(CHECK_MODES) | xargs -P 5 -I {} sh -c \
+	  'CHECK_STAGE=$(CI_STAGE) CHECK_MODE={} openroad -no_init -exit -threads 2 \
+	     flow/scripts/check_flow.tcl > $(LOG_DIR)/check_flow_{}.log 2>&1'; \
 	status=$$?; \
 	cat $(foreach mode,$(CHECK_MODES),$(LOG_DIR)/check_flow_$(mode).log) | tee $(LOG_DIR)/check_flow.log; \
 	exit $$status

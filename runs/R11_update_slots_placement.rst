@@ -36,6 +36,23 @@ and both idle-latency runs 13 cycles. ``test=backpressure`` fails a new
 sequence: while ``strat_out`` is held, the first two waiting quotes of a lane
 are not replaced by newer ones and go out twice.
 
+The timing repair stage (flow/scripts/repair_place.tcl: ``repair_design``,
+then ``repair_timing`` for setup, then legalization) ran to its end in 20
+minutes and closed the placed slack to within the 5% bar. The worst remaining
+paths run from the selects of ``u_leg_best``'s candidate queues through the
+table read into the status response and broadcast registers.
+
+.. code-block:: text
+
+   repair_place: before
+   wns max -165.5
+   tns max -22271.1
+   repair_place: after
+   wns max -23.8
+   tns max -373.3
+   Design area 60709 um^2 52% utilization.
+   elapsed 1224.74 s, peak 1818812 kB
+
 ==========================  ============  ============
 Figure                      R10           R11
 ==========================  ============  ============
@@ -44,6 +61,11 @@ Flip-flops                  42,115        37,939
 Die (um)                    699.8 x 175.0 691.2 x 172.8
 Placed WNS at SS (ps)       -162.2        -165.5
 Placed TNS at SS (ps)       -25,140       -22,271
+WNS after repair (ps)       not run       -23.8
+TNS after repair (ps)       not run       -373
 Worst hold (ps)             +6.9          +6.4
 Update interval (cycles)    8.68          8.20
 ==========================  ============  ============
+
+Slack is at SS in the func mode with ideal clocks and placement parasitics.
+Not run on this database: clock tree, global route, parasitics, IR.

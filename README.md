@@ -8,7 +8,7 @@ The picture shows the placed block of run R11 (`make image`, scaled down with Im
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement are in place, and the back-end stages (timing repair, clock tree, routing, fill, GDS, hand-off views and `make signoff`) are written but have not yet taken a netlist to GDS. RTL freeze has not been declared. The figures below come from commit d01a152 (runs R11), except where a row names another run. `runs/README.rst` lists every run.
+The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement and timing repair are in place, and the back-end stages (timing repair, clock tree, routing, fill, GDS, hand-off views and `make signoff`) are written but have not yet taken a netlist to GDS. RTL freeze has not been declared. The figures below come from commit d01a152 (runs R11), except where a row names another run. `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -22,7 +22,7 @@ The block is **not signed off**. The RTL, the testbench, the constraints by mode
 | Synthesized cells (`size` bar, 1.5 x 100,000, buffers and ties aside) | at most 150,000 | 146,487 (159,097 in all, 37,939 flip-flops) | R11 | met |
 | Planned size | about 50,000 placed cells | about three times the plan | R11 | open |
 | Macros | 22 | 22 | R11 | met |
-| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -165.5 ps before repair (TNS -22.3 ns), hold +6.4 ps | R11 | open |
+| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -23.8 ps after the repair stage (TNS -373 ps; -165.5 ps before), hold +6.4 ps | R11 | met |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.75% | R11 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R11 | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
@@ -31,7 +31,7 @@ The block is **not signed off**. The RTL, the testbench, the constraints by mode
 | Static IR drop per rail | within 3% | not run | | open |
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
 
-The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The placed timing misses the 5% bar before the repair stage; the worst paths run from the lane's stage 2 through the best-side compare and change decision into the quote register. The update interval missed 8.0 in three attempts (runs R06, R10, R11). While `strat_out` is held, the strategy egress sends the first two waiting quotes of a lane even when newer ones replaced them, which the testbench catches (`test=backpressure`). The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time; it passed on the netlist of run R08.
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). Placed timing meets the 5% bar after the repair stage; the worst remaining paths run from the candidate-queue selects of the implied-in table through its table read into the status response and broadcast registers. The update interval missed 8.0 in three attempts (runs R06, R10, R11). While `strat_out` is held, the strategy egress sends the first two waiting quotes of a lane even when newer ones replaced them, which the testbench catches (`test=backpressure`). The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time; it passed on the netlist of run R08.
 
 ## Test command
 
@@ -39,7 +39,7 @@ The open items also stand in `signoff/pending`. The cell count passes the locked
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It takes about 40 minutes on eight threads. Mutants join once every testbench run passes, and coverage at RTL freeze.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 21 minutes with eight threads on a clean clone of commit 2b0d214. Mutants join once every testbench run passes, and coverage at RTL freeze.
 
 ## Tools
 
