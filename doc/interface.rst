@@ -482,10 +482,12 @@ state (IPE Specification, section 2.9) is the same in both.
    * - A leg update and a strategy update accepted at the same edge
      - Order free.
    * - A configuration write against traffic
-     - The write waits at the head of ``leg_in`` until the whole block is idle
-       (no walk, no pending bit and nothing queued or in flight in a lane, hub
-       queue or broadcast). While it waits, the packets behind it on ``leg_in``
-       wait too and ``strat_in_ready`` is low. It is then applied in one cycle
+     - The write waits at the head of ``leg_in`` until the whole block has
+       been idle (no walk, no pending bit and nothing queued or in flight in a
+       lane, hub queue or broadcast) for five cycles in a row. While it waits,
+       the packets behind it on ``leg_in`` wait too, and ``strat_in_ready`` is
+       low from the cycle after the write arrives at the head. A strategy
+       update taken in that cycle is processed first. It is then applied in one cycle
        and the next packet may follow. Each update accepted before it sees the
        old configuration and each update after it the new one. Quotes already
        queued at an egress need not have left.

@@ -405,7 +405,10 @@ for the same leg and side forwarded and not yet answered by a credit. The last
 condition guards against a leg copy that has not yet received the broadcast of
 an earlier decision. ``u_leg_best`` re-checks each candidate against its own
 table, and decides one bid and one offer candidate per cycle, picked round
-robin over the lanes' queue heads. The table has one read port per side. A
+robin over the lanes' queue heads. Each side picks a lane head and reads the
+table for its leg in one cycle, judges it against that read in the next, with
+a change decided in the cycle before forwarded, and writes a change into the
+table at once. The table has one read port per side. A
 leg update's full broadcast, an implied broadcast and a status read each take
 both ports for one cycle, in which no candidate is decided, so every implied
 broadcast carries the current bid and offer of its leg. The table returns a

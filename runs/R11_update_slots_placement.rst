@@ -67,5 +67,18 @@ Worst hold (ps)             +6.9          +6.4
 Update interval (cycles)    8.68          8.20
 ==========================  ============  ============
 
+The placed database (before repair) was globally routed for the congestion
+map (``make groute-map``, five passes of overflow repair), now
+doc/images/ipe_congestion.png. The overflow sits at the pin edges of the
+strategy books and in the hub, on M4 and M2, while M7 carries 1.3% of its
+capacity.
+
+.. code-block:: text
+
+   M2             2179176        682934           31.34%             1 /  0 / 58
+   M4             2294636        675836           29.45%             1 /  0 / 177
+   M7             1693560         21547            1.27%             0 /  0 /  0
+   Total         13523825       3403223           25.16%             2 /  0 / 235
+
 Slack is at SS in the func mode with ideal clocks and placement parasitics.
-Not run on this database: clock tree, global route, parasitics, IR.
+Not run on this database: clock tree, a clean global route, parasitics, IR.

@@ -26,7 +26,7 @@ R07    as R04            placement            266,479    -1,352.5  -7,437,748   
 R08    6d65165           global route         234,816    -284.1    -730,893       +10.0   174              64,380
 R09    6d65165           placement            204,407    -335.4    -969,086       +2.2                     61,610
 R10    a20e072           placement            166,184    -162.2    -25,140        +6.9                     58,084
-R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4                     56,502
+R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4    235              56,502
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.

@@ -23,6 +23,7 @@ The block is **not signed off**. The RTL, the testbench, the constraints by mode
 | Planned size | about 50,000 placed cells | about three times the plan | R11 | open |
 | Macros | 22 | 22 | R11 | met |
 | Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -23.8 ps after the repair stage (TNS -373 ps; -165.5 ps before), hold +6.4 ps | R11 | met |
+| Global-route overflow (placed database, five repair passes) | 0 | 235 (177 on M4, 58 on M2; [map](doc/images/ipe_congestion.png)) | R11 | open |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.75% | R11 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R11 | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
