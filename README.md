@@ -40,7 +40,7 @@ The open items also stand in `signoff/pending`. The cell count passes the locked
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 21 minutes with eight threads on a clean clone of commit 2b0d214. Mutants join once every testbench run passes, and coverage at RTL freeze.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 20 minutes with eight threads on a clean clone of commit 3bd0718. Mutants join once every testbench run passes, and coverage at RTL freeze.
 
 ## Tools
 
