@@ -185,7 +185,11 @@ CI_BUILD_DIR := build/ci
 ci:
 	$(MAKE) -j 4 BUILD_DIR=$(CI_BUILD_DIR) IPE_CI=1 ci-branches
 
-ci-branches: check-kit xcheck bench ci-flow ci-early
+ci-branches: check-kit xcheck bench ci-flow ci-early selftest
+
+# The project's own checks on bad and good inputs that need no layout
+selftest: $(KIT_STAMP)
+	scripts/check_selftest.sh
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -194,7 +198,7 @@ clean:
 # Timing repair after placement
 # ------------------------------------------------------------------------------
 
-.PHONY: repair cts groute route final gds views power-sources signoff
+.PHONY: repair cts groute route final gds views power-sources signoff scan-shift selftest-layout selftest
 
 repair: $(BUILD_DIR)/3_4_repair.odb
 
@@ -310,4 +314,16 @@ signoff:
 	$(FINAL_CHECK) scripts/track_share.tcl 2>&1 | tee $(LOG_DIR)/track_share.log || status=1; \
 	$(FINAL_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_final.log || status=1; \
 	scripts/xcheck.sh --out build/xcheck || status=1; \
+	$(PYTHON_EXE) scripts/scan_shift.py $(BUILD_DIR)/6_final.v --out $(BUILD_DIR)/scan_shift \
+	  --threads $(SIGNOFF_THREADS) 2>&1 | tee $(LOG_DIR)/scan_shift.log || status=1; \
+	THREADS=$(SIGNOFF_THREADS) scripts/selftest_layout.sh 2>&1 | tee $(LOG_DIR)/selftest_layout.log || status=1; \
 	exit $$status
+
+# The scan shift of the final netlist, and the layout checks on damaged
+# copies of the stage databases, each of which must fail.
+scan-shift: $(BUILD_DIR)/6_final.v
+	$(PYTHON_EXE) scripts/scan_shift.py $< --out $(BUILD_DIR)/scan_shift --threads $(THREADS) \
+	  2>&1 | tee $(LOG_DIR)/scan_shift.log
+
+selftest-layout: $(BUILD_DIR)/2_3_pdn.odb $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/6_final.v
+	scripts/selftest_layout.sh 2>&1 | tee $(LOG_DIR)/selftest_layout.log

@@ -485,7 +485,9 @@ state (IPE Specification, section 2.9) is the same in both.
      - The write waits at the head of ``leg_in`` until the whole block has
        been idle (no walk, no pending bit and nothing queued or in flight in a
        lane, hub queue or broadcast) for five cycles in a row. While it waits,
-       the packets behind it on ``leg_in`` wait too, and ``strat_in_ready`` is
+       the packets behind it on ``leg_in`` wait too, although the two-entry
+       input queue may take one more of them off the link (``leg_in_ready``
+       can stay high for one transfer after the write). ``strat_in_ready`` is
        low from the cycle after the write arrives at the head. A strategy
        update taken in that cycle is processed first. It is then applied in one cycle
        and the next packet may follow. Each update accepted before it sees the
@@ -496,7 +498,7 @@ state (IPE Specification, section 2.9) is the same in both.
        idle, however long a stalled egress holds a walk. The words of a list
        that a leg table write has replaced are therefore free as soon as that
        write is applied, which is before the next packet on ``leg_in`` is
-       accepted, and a later configuration write may reuse them.
+       processed, and a later configuration write may reuse them.
    * - A status request against traffic
      - Status requests are answered in their link order. A response reflects
        every packet accepted on ``leg_in`` before the request. Whether it

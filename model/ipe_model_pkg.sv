@@ -36,6 +36,14 @@ package ipe_model_pkg;
   out_level_t     out_bid    [MODEL_IDS];
   out_level_t     out_offer  [MODEL_IDS];
 
+  // A definition write takes effect when the block applies it, some time
+  // after it is accepted, and quotes priced under the old definition can
+  // still be on their way out (IPE Interface Specification, section 8).
+  // Until the next quiet point a strategy may therefore quote under either
+  // definition, and so may its legs.
+  bit             may_price  [MODEL_IDS];
+  bit             leg_priced [NUM_LEGS];
+
   //----------------------------------------------------------------------------
   // Arithmetic
   //----------------------------------------------------------------------------
@@ -272,6 +280,28 @@ package ipe_model_pkg;
   // State handling
   //----------------------------------------------------------------------------
 
+  // Strategies and legs that can quote, from the definitions alone
+  function automatic void mark_quiet();
+    for (int x = 0; x < NUM_LEGS; x++)
+      leg_priced[x] = 1'b0;
+    for (int id = 0; id < MODEL_IDS; id++) begin
+      may_price[id] = is_active(id);
+      if (may_price[id]) begin
+        leg_priced[definition[id].leg_a] = 1'b1;
+        leg_priced[definition[id].leg_b] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void write_definition(int id, strat_def_t def);
+    definition[id] = def;
+    if (def.enable) begin
+      may_price[id]         = 1'b1;
+      leg_priced[def.leg_a] = 1'b1;
+      leg_priced[def.leg_b] = 1'b1;
+    end
+  endfunction
+
   function automatic void model_reset();
     for (int id = 0; id < MODEL_IDS; id++) begin
       definition[id] = '0;
@@ -284,6 +314,7 @@ package ipe_model_pkg;
       best_bid[x]   = '0;
       best_offer[x] = '0;
     end
+    mark_quiet();
   endfunction
 
   // Quiescent state: implied-in bests first, then every implied-out side

@@ -140,7 +140,7 @@ def scan_cone(instances, assigns, outputs):
     return sorted(keep), seen
 
 
-def write_cone(path, header, ports, wires, instances, assigns, keep, seen):
+def write_cone(path, header, ports, wires, instances, assigns, keep, seen, broken=None):
     lines = [header] + [f' {port};' for port in ports]
     used = set()
     body = []
@@ -149,6 +149,8 @@ def write_cone(path, header, ports, wires, instances, assigns, keep, seen):
         connections = []
         for pin, net in pins.items():
             if (cell.startswith('SDF') and pin == 'D') or (cell.startswith('ICG') and pin == 'ENA'):
+                net = "1'b0"
+            if name == broken and pin == 'SI':
                 net = "1'b0"
             used.add(base_name(net))
             connections.append(f'.{pin}({spaced(net)})')
@@ -167,6 +169,8 @@ def main():
     parser.add_argument('netlist', type=pathlib.Path)
     parser.add_argument('--out', type=pathlib.Path, default=ROOT / 'build' / 'scan_shift')
     parser.add_argument('--threads', type=int, default=4)
+    parser.add_argument('--break-chain', action='store_true',
+                        help='tie the scan input of one flop low, which must make the shift fail')
     args = parser.parse_args()
     if not args.netlist.is_file():
         fail(f'no netlist at {args.netlist}', 2)
@@ -187,8 +191,12 @@ def main():
 
     # Scan cone
     keep, seen = scan_cone(instances, assigns, outputs)
+    broken = None
+    if args.break_chain:
+        broken = sorted(name for cell, name, _ in instances if cell.startswith('SDF'))[flops // 2]
+        print(f'scan_shift: scan input of {broken} tied low')
     cone = out_dir / 'scan_cone.v'
-    write_cone(cone, header, ports, wires, instances, assigns, keep, seen)
+    write_cone(cone, header, ports, wires, instances, assigns, keep, seen, broken)
     cycles = flops * 3 // (2 * CHAINS) + WINDOW
     print(f'scan_shift: {len(instances)} instances, {flops} scan flops, {len(keep)} instances in the scan cone, '
           f'{cycles} shifts per chain')

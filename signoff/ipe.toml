@@ -43,3 +43,20 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+
+# Coverage exclusions
+
+[[coverage.exclude]]
+module = "ipe_config"
+text   = ["end else if (quiet_cycles != QUIET_CYCLES_W'(QUIET_CYCLES - 1)) begin"]
+reason = "the count stops at its last value only on a quiet block with a write waiting, where config_taken takes the write and clears the count in the same cycle"
+
+[[coverage.exclude]]
+module = "ipe_leg_rx"
+text   = ["if (held_valid[1] && push) begin"]
+reason = "leg_in_ready is registered from the next entry count and is low while both entries are held, so no packet arrives when the second entry is full"
+
+[[coverage.exclude]]
+module = "ipe_strat_rx"
+text   = ["if (held_valid[1] && push) begin"]
+reason = "strat_in_ready is registered from the next entry count and is low while both entries are held, so no packet arrives when the second entry is full"

@@ -171,8 +171,6 @@ module ipe_tb;
   book_t        leg_book_next   [NUM_LEGS];
   book_t        strat_book_next [MODEL_IDS];
   logic [10:0]  leg_table_next  [NUM_LEGS];
-  bit           leg_live        [NUM_LEGS];
-  bit           live_dirty      = 1'b1;
 
   // A strategy that must never be priced (second-generation run)
   int           forbidden_id    = -1;
@@ -241,6 +239,7 @@ module ipe_tb;
   localparam int SEQ_HELD_CONFLATION      = 5;
   localparam int SEQ_DEFINITIONS          = 6;
   localparam int SEQ_DEFINITION_MEETS     = 7;
+  localparam int SEQ_HELD_CANDIDATES      = 8;
   localparam longint TOP           = 64'sd2147483647;
   localparam longint BOTTOM        = -64'sd2147483648;
 
@@ -403,7 +402,6 @@ module ipe_tb;
       for (int w = 0; w < 1024; w++)
         fanout[w] = '0;
       fanout_next   = 0;
-      live_dirty    = 1'b1;
       leg_updates   = 0;
       strat_updates = 0;
       config_writes = 0;
@@ -634,8 +632,7 @@ module ipe_tb;
           case (table_code)
             CFG_DEFINITION:
               if (int'(address[10:8]) < MODEL_LANES) begin
-                definition[address] = packet[63:0];
-                live_dirty          = 1'b1;
+                write_definition(int'(address), packet[63:0]);
                 config_writes++;
               end else
                 dropped_leg++;
@@ -687,20 +684,6 @@ module ipe_tb;
     // Output beats
     //--------------------------------------------------------------------------
 
-    static function automatic bit leg_can_change(int leg);
-      if (live_dirty) begin
-        for (int x = 0; x < NUM_LEGS; x++)
-          leg_live[x] = 1'b0;
-        for (int id = 0; id < MODEL_IDS; id++)
-          if (is_active(id)) begin
-            leg_live[definition[id].leg_a] = 1'b1;
-            leg_live[definition[id].leg_b] = 1'b1;
-          end
-        live_dirty = 1'b0;
-      end
-      return leg_live[leg];
-    endfunction
-
     static function automatic void take_in_quote(in_quote_t quote);
       level_t previous;
       string  where;
@@ -710,7 +693,7 @@ module ipe_tb;
         fail($sformatf("%s has generation %0d", where, quote.generation));
       if (quote.level.qty == '0 && quote.level.price != '0)
         fail($sformatf("%s is empty with price %0d", where, $signed(quote.level.price)));
-      if (!leg_can_change(int'(quote.leg)) && is_empty(previous))
+      if (!leg_priced[quote.leg] && is_empty(previous))
         fail($sformatf("%s for a leg of no enabled strategy", where));
       if (int'(quote.leg) == watch_leg && quote.side == watch_side)
         watch_log.push_back(quote.level);
@@ -738,7 +721,7 @@ module ipe_tb;
                        $signed(quote.level.price), quote.generation));
       if (quote.level.qty != '0 && quote.generation == 2'd0)
         fail($sformatf("%s has a level and generation 0", where));
-      if (!is_active(id) && is_empty(previous.level))
+      if (!may_price[id] && is_empty(previous.level))
         fail($sformatf("%s for a strategy that cannot change", where));
       if (id == forbidden_id && quote.level.qty != '0)
         fail($sformatf("%s: the strategy is priced from its own order", where));
@@ -989,6 +972,7 @@ module ipe_tb;
       void'(send_status(STS_COUNTERS_A, 0, 1'b1));
       void'(send_status(STS_COUNTERS_B, 0, 1'b1));
       wait_responses();
+      mark_quiet();
     endtask
 
     //--------------------------------------------------------------------------
@@ -1973,6 +1957,7 @@ module ipe_tb;
 
       for (int lane = 0; lane < MODEL_LANES; lane++)
         run_sequence($sformatf("conflation in lane %0d at a held strat_out", lane), SEQ_HELD_CONFLATION, lane);
+      run_sequence("candidate queue of lane 4 filled behind a held leg_out", SEQ_HELD_CANDIDATES, 4);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2472,6 +2457,7 @@ module ipe_tb;
         SEQ_WITHDRAWN_IN_BURST:   withdrawn_behind_burst();
         SEQ_HELD_CONFLATION:      held_conflation(first);
         SEQ_DEFINITION_MEETS:     definition_meets_update();
+        SEQ_HELD_CANDIDATES:      candidates_behind_held_leg_out(first);
         default:                  definitions_among_updates();
       endcase
     endtask
@@ -2893,6 +2879,45 @@ module ipe_tb;
     endtask
 
     //--------------------------------------------------------------------------
+    // Sequence: candidates behind a held leg_out
+    //--------------------------------------------------------------------------
+
+    // S = 40 - 41 in the given lane and T = 42 - 43 in the next. With leg_out
+    // held, the changes that T gives fill the leg egress and stop the
+    // implied-in table with a bid and an offer decision waiting. Updates that
+    // better both sides of S then fill the queue of its lane up to all eight
+    // candidate credits.
+    static task automatic candidates_behind_held_leg_out(int lane);
+      int s;
+      int t;
+
+      s = strategy_id(lane, 40);
+      t = strategy_id((lane + 1) % MODEL_LANES, 41);
+      define(s, 40, 41, 1, 1, 1000);
+      define(t, 42, 43, 1, 1, 1000);
+      write_lists(0);
+      send_leg(40, make_book(200, 50, 210, 50));
+      send_leg(41, make_book(100, 50, 110, 50));
+      send_leg(42, make_book(300, 50, 310, 50));
+      send_leg(43, make_book(100, 50, 110, 50));
+      send_strat(s, make_book(80, 10, 130, 10));
+      send_strat(t, make_book(180, 10, 230, 10));
+      settle_and_check("opening");
+
+      leg_out_mode = READY_OFF;
+      for (int k = 1; k <= 2; k++)
+        send_strat(t, make_book(180 + k, 10, 230 - k, 10));
+      steps(200);
+      for (int k = 1; k <= 2; k++)
+        send_strat(s, make_book(80 + k, 10, 130 - k, 10));
+      steps(200);
+      require(leg_out_valid === 1'b1, "nothing waiting at the held leg_out");
+      outputs_ready();
+      settle_and_check("released");
+      check_bests("released");
+    endtask
+
+    //--------------------------------------------------------------------------
     // Sequence: a definition write meeting a strategy update
     //--------------------------------------------------------------------------
 
@@ -2972,8 +2997,9 @@ module ipe_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      random_state = 32'(seed) | 32'd1;
+    // Each seed gives its own start, never zero, and seed 0 the default one
+    if ($value$plusargs("seed=%d", seed) && 32'(seed) * 32'h9e37_79b9 != 32'h2545_f491)
+      random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
     bench::clear_state();
     bench::outputs_ready();
     bench::power_on_reset();

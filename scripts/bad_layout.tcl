@@ -1,0 +1,92 @@
+# ==============================================================================
+# bad_layout.tcl
+# Damaged copies of a database for the checks' self-test
+# ==============================================================================
+
+# BAD_KIND names the damage, BAD_IN the database it starts from and BAD_OUT
+# the copy that is written:
+#   grid       an M7 strap of VDD over half the die width
+#   clock      one SRAM clock pin moved onto the root of the tree
+#   floorplan  one SRAM turned to face away from the logic
+#   chain      one scan flop taken out of its chain
+
+set kind   $::env(BAD_KIND)
+set input  $::env(BAD_IN)
+set output $::env(BAD_OUT)
+
+read_db $input
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set die   [$block getDieArea]
+
+proc first_macro {block} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      return $inst
+    }
+  }
+  error "bad_layout: no macro"
+}
+
+switch $kind {
+  grid {
+    set net   [$block findNet VDD]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set layer [$tech findLayer M7]
+    odb::dbSBox_create $swire $layer [$die xMin] [$die yMin] \
+      [expr {[$die xMin] + [$die dx] / 2}] [$die yMax] STRIPE
+  }
+
+  clock {
+    # The SRAM's own buffer is bypassed, so its pin hangs on the net that
+    # the clock multiplexer drives, ahead of every tree buffer.
+    set macro [first_macro $block]
+    set root ""
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match clknet_sram_* [$net getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        set root [[$driver findITerm A] getNet]
+        while {[set upstream [$root getFirstOutput]] ne "NULL" &&
+               [string match BUF* [[[$upstream getInst] getMaster] getName]]} {
+          set root [[[$upstream getInst] findITerm A] getNet]
+        }
+        $iterm disconnect
+        $iterm connect $root
+        puts "bad_layout: [$macro getName] clock pin moved to [$root getName]"
+        break
+      }
+    }
+    if {$root eq ""} {
+      error "bad_layout: no SRAM clock buffer in $input"
+    }
+  }
+
+  floorplan {
+    set macro [first_macro $block]
+    $macro setPlacementStatus PLACED
+    $macro setOrient MY
+    $macro setPlacementStatus FIRM
+    puts "bad_layout: [$macro getName] mirrored"
+  }
+
+  chain {
+    foreach inst [$block getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm SI]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          $iterm disconnect
+          puts "bad_layout: [$inst getName] taken off [$net getName]"
+          break
+        }
+      }
+    }
+  }
+
+  default {
+    error "bad_layout: unknown kind $kind"
+  }
+}
+
+write_db $output
