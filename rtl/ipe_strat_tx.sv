@@ -46,6 +46,7 @@ module ipe_strat_tx
   logic [N_LANES-1:0]  same_pick;
   logic [N_LANES-1:0]  has_one;
   logic [N_LANES-1:0]  has_two;
+  logic [N_LANES-1:0]  head_hit;
   logic [N_LANES-1:0]  head_odd;
   lane_quote_t         even_out [N_LANES];
   lane_quote_t         odd_out [N_LANES];
@@ -61,9 +62,10 @@ module ipe_strat_tx
 
   // The transport pair takes the lane's two quote registers straight off the
   // wire, and the next cycle moves them into the body. A quote whose (index,
-  // side) waits in the body overwrites that entry in place. The two entries
-  // at the head may leave at this edge, so they take no overwrite and a
-  // match there is appended behind them instead.
+  // side) waits in the body overwrites that entry in place, the head entries
+  // included. A head entry that leaves at the same edge stays in the body
+  // with the new value for a later beat, so the compare never waits on the
+  // pop.
   for (genvar l = 0; l < N_LANES; l++) begin : g_queue
     lane_quote_t         store [BODY];
     logic [BODY-1:0]     held;
@@ -76,7 +78,6 @@ module ipe_strat_tx
     logic                second_valid;
 
     // Transport pair drain
-    logic [BODY-1:0]     open;
     logic                same_index;
     logic [BODY-1:0]     index_equal;
     logic [BODY-1:0]     first_equal;
@@ -97,30 +98,31 @@ module ipe_strat_tx
     logic [BODY-1:0]     second_write;
     logic [1:0]          appends;
     logic [1:0]          merged;
+    logic [BODY-1:0]     hits;
 
     always_comb begin
       lane_quote_t entry;
 
       // The second quote is compared through the first one's index, which
       // it shares unless it was left behind by an earlier transfer. A quote
-      // left behind is appended and may then wait in the body twice, which
-      // sends the older value first.
+      // is left behind only when it matched no entry, and no entry of its
+      // (index, side) can be appended while it waits.
       room_one    = (held & tail_select) == '0;
       room_two    = room_one && (held & rotate(tail_select, 1)) == '0;
-      open        = held & ~head_select & ~rotate(head_select, 1);
       same_index  = first.index == second.index;
       for (int e = 0; e < BODY; e++) begin
         entry           = store[e];
-        index_equal[e]  = open[e] && entry.index == first.index;
+        index_equal[e]  = held[e] && entry.index == first.index;
         first_equal[e]  = index_equal[e] && entry.side == first.side;
         second_equal[e] = index_equal[e] && entry.side == second.side && same_index;
       end
-      first_hit  = first_valid && first_equal != '0;
-      second_hit = second_valid && second_equal != '0;
 
       // An equal index and side in the pair mean that the second quote is
       // older, and it is dropped
       superseded = first_valid && second_valid && same_index && first.side == second.side;
+      first_hit  = first_valid && first_equal != '0;
+      second_hit = second_valid && second_equal != '0 && !superseded;
+      hits       = (first_valid ? first_equal : '0) | (second_valid ? second_equal : '0);
 
       first_moves   = first_valid && (first_hit || room_one);
       first_append  = first_moves && !first_hit;
@@ -177,6 +179,10 @@ module ipe_strat_tx
     // held bits at the head and the tail give the counts.
     logic [1:0]             pops;
     logic [BODY-1:0]        popped;
+    logic [BODY-1:0]        next_popped;
+    logic                   next_hit;
+    logic [2:0][1:0]        advance;
+    logic [2:0][BODY-1:0]   head_next;
     logic [OWED_W-1:0]      owed;
     logic [OWED_W-1:0]      owed_total;
     logic [1:0]             credit;
@@ -188,7 +194,28 @@ module ipe_strat_tx
       end else if (beat_load && second_pick[l]) begin
         pops = 2'd1;
       end
-      popped = (pops != 2'd0 ? head_select : '0) | (pops == 2'd2 ? rotate(head_select, 1) : '0);
+      popped = (pops != 2'd0 ? head_select : '0) | (pops == 2'd2 ? next_popped : '0);
+    end
+
+    // A popped entry that is overwritten at the same edge stays in the body
+    // as the new head. A hit at the head keeps the lane to one pop, so only
+    // the last popped entry can stay and no gap opens. The outcomes for one
+    // and two pops carry these cases, and the pops only select one.
+    assign head_hit[l] = (hits & head_select) != '0;
+    assign next_hit    = (hits & rotate(head_select, 1)) != '0;
+    assign next_popped = head_hit[l] ? '0 : rotate(head_select, 1);
+
+    always_comb begin
+      advance[0] = 2'd0;
+      advance[1] = head_hit[l] ? 2'd0 : 2'd1;
+      advance[2] = head_hit[l] ? 2'd0 : (next_hit ? 2'd1 : 2'd2);
+      for (int p = 0; p < 3; p++) begin
+        case (advance[p])
+          2'd0:    head_next[p] = head_select;
+          2'd1:    head_next[p] = rotate(head_select, 1);
+          default: head_next[p] = rotate(head_select, 2);
+        endcase
+      end
     end
 
     always_ff @(posedge clk) begin
@@ -197,11 +224,11 @@ module ipe_strat_tx
         head_select <= BODY'(1);
         tail_select <= BODY'(1);
       end else begin
-        held <= (held & ~popped) | (first_write & ~held) | (second_write & ~held);
+        held <= (held & ~popped) | first_write | second_write;
         case (pops)
-          2'd0:    head_select <= head_select;
-          2'd1:    head_select <= rotate(head_select, 1);
-          default: head_select <= rotate(head_select, 2);
+          2'd0:    head_select <= head_next[0];
+          2'd1:    head_select <= head_next[1];
+          default: head_select <= head_next[2];
         endcase
         case (appends)
           2'd0:    tail_select <= tail_select;
@@ -213,13 +240,13 @@ module ipe_strat_tx
 
     // Credits, up to three a cycle, for quotes that left or were replaced.
     // The three outcomes of the pops are formed ahead, and the port ready
-    // only selects one.
+    // only selects one. An entry that stays returns no credit for its pop.
     logic [2:0][OWED_W-1:0] owed_next;
     logic [2:0][1:0]        credit_next;
 
     always_comb begin
       for (int p = 0; p < 3; p++) begin
-        owed_total = owed + OWED_W'(merged) + OWED_W'(p);
+        owed_total = owed + OWED_W'(merged) + OWED_W'(advance[p]);
         if (owed_total >= OWED_W'(3)) begin
           owed_next[p]   = owed_total - OWED_W'(3);
           credit_next[p] = 2'd3;
@@ -302,9 +329,12 @@ module ipe_strat_tx
       end
     end
 
+    // The lane's second entry is dropped from the beat when its head takes a
+    // hit, because the head then stays. The hit is applied after the pick,
+    // which keeps the compare off the round robin.
     second_found = second_pick != '0;
     same_pick    = second_found ? '0 : (first_pick & has_two);
-    pair         = second_found || same_pick != '0;
+    pair         = second_found || (same_pick & ~head_hit) != '0;
   end
 
   //----------------------------------------------------------------------------
