@@ -212,9 +212,12 @@ $(BUILD_DIR)/3_4_repair.odb: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/script
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_4_repair.odb $(call stamp,flow/scripts/cts.tcl) $(LOAD)
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_4_repair.odb $(call stamp,flow/scripts/cts.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_tree.log
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb $(call stamp,flow/scripts/cts_repair.tcl) $(LOAD)
+	$(OPENROAD) flow/scripts/cts_repair.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -325,5 +328,5 @@ scan-shift: $(BUILD_DIR)/6_final.v
 	$(PYTHON_EXE) scripts/scan_shift.py $< --out $(BUILD_DIR)/scan_shift --threads $(THREADS) \
 	  2>&1 | tee $(LOG_DIR)/scan_shift.log
 
-selftest-layout: $(BUILD_DIR)/2_3_pdn.odb $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/6_final.v
+selftest-layout: $(BUILD_DIR)/2_3_pdn.odb $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/4_1_tree.odb $(BUILD_DIR)/6_final.v
 	scripts/selftest_layout.sh 2>&1 | tee $(LOG_DIR)/selftest_layout.log

@@ -794,6 +794,26 @@ taken, and its six candidate queues another 3,600.
 six lanes. The counts at 4 and 5 lanes have not been synthesized. The distance
 to the planned size is an open item of the level.
 
+8.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 831ba2e. After freeze an RTL change needs a reason
+from a report, a review or a failing test. The frozen netlist and the outline
+that it gives at the planned starting utilization and aspect ratio are listed
+below (run R13).
+
+===================================  ==========================
+Figure                               Frozen netlist
+===================================  ==========================
+Cells, buffers and ties included     159,015 (22 macros)
+Cells for the ``size`` check         146,470
+Flip-flops                           37,939
+Area of cells and macros             56,520 um²
+Die outline                          691.20 × 172.80 um (4.0:1)
+Die area                             119,439 um²
+Starting utilization                 51.77% of the core
+===================================  ==========================
+
 
 9 Floorplan
 ===========
@@ -982,6 +1002,30 @@ Reset and scan ports  west   50% of the mode's period  553 ps (func, capture)
 
 The figures left inside the block take off the 35 ps of uncertainty. In shift
 mode all ports have 50% of the 10 ns period.
+
+11.1 Clock tree
+---------------
+
+The tree starts at the clock multiplexer and is built of SLVT ``BUFx12``
+buffers, routed on M4 to M7. The 515 clock gates that synthesis inserts each
+root a branch of their own. The SRAM clock pins are taken off the clock net
+while the tree is built and then hung, each through a buffer of its own, on
+the net above the nearest leaf buffer, so that an SRAM is clocked like the
+registers next to it. The tree builder balances the gated branches against
+the free flip-flops only coarsely, so the flow then delays every early branch
+by a chain of buffers ahead of its gate or leaf buffer, until its mean
+arrival at SS nears the 85th percentile of all leaves.
+
+The tree is held to the bounds below at SS and at FF, on the late arrival of
+the rising edge at every register and SRAM clock pin, as the timer gives
+them (``scripts/clock_skew.tcl``).
+
+===================================================  ==========
+Bound                                                Value
+===================================================  ==========
+Spread of arrivals over all registers and SRAMs      120 ps
+Distance of any SRAM from the registers' mean        40 ps
+===================================================  ==========
 
 
 12 Verification

@@ -8,9 +8,9 @@ IPE Runs
 ==========
 
 Every run that decided something has a record in this folder. The table below
-gives each run's stage and main figures. Slack is at SS in the func mode with
-ideal clocks and no extracted parasitics, since no run has reached the clock
-tree yet. Area is the synthesized area of cells and macros. Hold, overflow and
+gives each run's stage and main figures. Slack is at SS in the func mode,
+with ideal clocks up to the repair stage and propagated ones from the clock
+tree on, and without extracted parasitics before the final stage. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
@@ -27,6 +27,8 @@ R08    6d65165           global route         234,816    -284.1    -730,893     
 R09    6d65165           placement            204,407    -335.4    -969,086       +2.2                     61,610
 R10    a20e072           placement            166,184    -162.2    -25,140        +6.9                     58,084
 R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4    235              56,502
+R12    d01a152           clock tree, stopped  159,119    -328.9    -91,091        -175.6                   56,502
+R13    831ba2e           clock tree           159,015    -306.5    -45,285        -98.1                    56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.
@@ -42,4 +44,7 @@ R11    10 of 12    8.20                   25.80           0.31      0.49
 =====  ==========  =====================  ==============  ========  ========
 
 From R11 the testbench holds the sequences of the second review and a
-conflation check at a held ``strat_out``, which fails (``test=backpressure``).
+conflation check at a held ``strat_out``, which fails (``test=backpressure``)
+until commit 831ba2e. From commit 43689d3 ``test=random`` passes seeds 1 to
+260, and ``test=backpressure`` also fills a candidate queue behind a held
+``leg_out``.

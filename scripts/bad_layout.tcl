@@ -7,7 +7,7 @@
 # the copy that is written:
 #   grid       an M7 strap of VDD over half the die width
 #   clock      one SRAM clock pin moved onto the root of the tree
-#   floorplan  one SRAM turned to face away from the logic
+#   floorplan  one SRAM mirrored, so that its pins face away from the logic
 #   chain      one scan flop taken out of its chain
 
 set kind   $::env(BAD_KIND)
@@ -64,10 +64,11 @@ switch $kind {
 
   floorplan {
     set macro [first_macro $block]
+    set turned [dict get {R0 MY MY R0 MX R180 R180 MX} [$macro getOrient]]
     $macro setPlacementStatus PLACED
-    $macro setOrient MY
+    $macro setOrient $turned
     $macro setPlacementStatus FIRM
-    puts "bad_layout: [$macro getName] mirrored"
+    puts "bad_layout: [$macro getName] turned to $turned"
   }
 
   chain {

@@ -70,13 +70,14 @@ damage chain "$placed" &&
   fail_text="FAIL  chain" run_case check_floorplan "$out_dir/bad_chain.odb" fail "$out_dir/chain_bad.log" \
     openroad_check scripts/check_floorplan.tcl "$out_dir/bad_chain.odb"
 
-# Clock skew and SRAM clock offset
-tree=$build_dir/4_cts.odb
-run_case clock_skew "$tree" pass "$out_dir/clock_skew_good.log" \
-  env CHECK_STAGE=4_cts openroad -no_init -exit -threads "$threads" scripts/clock_skew.tcl
+# Clock skew and SRAM clock offset, on the balanced tree before repair. The
+# tree's own verdict comes from make signoff, so only the damaged copy is
+# judged here.
+tree=$build_dir/4_1_tree.odb
 damage clock "$tree" &&
   fail_text="clock_skew: FAIL (skew" run_case clock_skew "$out_dir/bad_clock.odb" fail "$out_dir/clock_skew_bad.log" \
-    env CHECK_STAGE=4_cts openroad_check scripts/clock_skew.tcl "$out_dir/bad_clock.odb"
+    env CHECK_STAGE=4_1_tree CHECK_DB="$out_dir/bad_clock.odb" \
+      openroad -no_init -exit -threads "$threads" scripts/clock_skew.tcl
 
 # Scan shift through a broken chain
 netlist=$build_dir/6_final.v

@@ -1,6 +1,6 @@
 # ==============================================================================
 # cts.tcl
-# Clock tree, SRAM clocks and repair with propagated clocks
+# Clock tree, SRAM clocks and branch balance
 # ==============================================================================
 
 source flow/scripts/load.tcl
@@ -12,7 +12,7 @@ set report $build_dir/reports/4_cts.rpt
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins
@@ -132,29 +132,178 @@ detailed_placement
 estimate_parasitics -placement
 read_flow_sdc
 
+# ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the gated branches against the free ones only
+# coarsely, so leaves of one clock differed by 240 ps at SS. Every early
+# branch is delayed by a chain of buffers ahead of its root, until its mean
+# arrival nears the target. A clock gate whose branch is early as a whole is
+# delayed ahead of its clock pin, so that its enable check moves with its
+# registers. Delays are judged at SS, where they are largest.
+set delay_buffer BUFx12_ASAP7_75t_SL
+set buffer_delay 20.0
+set balance_quantile 0.85
+
+proc slow_arrival {pin} {
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# Clock sinks by the cell that drives them, and the clock gate above it
+proc sink_groups {} {
+  # The arrivals are read off the timing graph, which the report brings up
+  # to date.
+  report_wns -digits 1
+  set block [ord::get_db_block]
+  set groups {}
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          lappend pins [sta_pin [$inst getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrival [slow_arrival $pin]
+    set net [$iterm getNet]
+    if {$arrival eq "" || $net eq "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set gate ""
+    set upper $driver
+    while {$upper ne "NULL"} {
+      set master [[$upper getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate [$upper getName]
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set input [[$upper findITerm A] getNet]
+      set upper [expr {$input eq "NULL" || [$input getFirstOutput] eq "NULL" ? "NULL" : [[$input getFirstOutput] getInst]}]
+    }
+    dict lappend groups [list [$driver getName] $gate] $arrival
+  }
+  return $groups
+}
+
+# Names with bus brackets match themselves as patterns once unescaped
+proc sta_pin {inst_name pin_name} {
+  set pins [get_pins -quiet "[string map {\\ {}} $inst_name]/$pin_name"]
+  if {[llength $pins] != 1} {
+    error "cts: no single pin $inst_name/$pin_name"
+  }
+  return $pins
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# Chain of delay buffers ahead of one input pin, placed at the pin's cell.
+# The database is edited directly, because insert_buffer updates the timing
+# after every buffer and took most of an hour for the leaves.
+proc delay_ahead {inst_name pin_name count} {
+  global delay_buffer balance_index
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  set inst   [$block findInst $inst_name]
+  set iterm  [$inst findITerm $pin_name]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set net    [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master clkbal_$balance_index]
+    set output [odb::dbNet_create $block clkbal_net_$balance_index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr balance_index
+  }
+}
+
+set balance_index 0
+foreach pass {gates leaves} {
+  set groups [sink_groups]
+  set leaf_means {}
+  dict for {key arrivals} $groups {
+    dict set leaf_means $key [mean $arrivals]
+  }
+  set target [quantile [dict values $leaf_means] $balance_quantile]
+
+  set moves {}
+  if {$pass eq "gates"} {
+    # A gate moves by the deficit of the mean of its leaves, since every
+    # buffer below it would also widen the lead of its clock pin over its
+    # registers.
+    set branches {}
+    dict for {key value} $leaf_means {
+      lassign $key driver gate
+      if {$gate ne ""} {
+        dict lappend branches $gate $value
+      }
+    }
+    dict for {gate values} $branches {
+      lappend moves [list $gate CLK [expr {int(($target - [mean $values]) / $buffer_delay + 0.5)}]]
+    }
+  } else {
+    dict for {key value} $leaf_means {
+      lassign $key driver gate
+      set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
+      if {![string match ICG* $master] && ![string match BUF* $master]} {
+        continue
+      }
+      set pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
+      lappend moves [list $driver $pin [expr {int(($target - $value) / $buffer_delay + 0.5)}]]
+    }
+  }
+
+  set added 0
+  foreach move $moves {
+    lassign $move inst_name pin_name count
+    if {$count > 0} {
+      delay_ahead $inst_name $pin_name $count
+      incr added $count
+    }
+  }
+  puts [format "cts: balance %s, target %.1f ps at SS, %d delay buffers" $pass $target $added]
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 close [open $report w]
 foreach corner {ss ff} {
   tee -append -file $report [list report_clock_skew -scenes $corner -digits 1]
 }
 report_corner_slack tree $report
 
-# ------------------------------------------------------------------------------
-# Timing repair
-# ------------------------------------------------------------------------------
-
-# The SRAM inputs need about 50 ps of hold at every corner, some five
-# buffers an input, so the hold repair may add more buffers than the
-# resizer's default fifth of the instance count.
-repair_setup
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-report_corner_slack repair $report
-tee -append -file $report {report_design_area}
-
 global_connect
-save_stage 4_cts
+save_stage 4_1_tree

@@ -8,31 +8,39 @@ The picture shows the placed block of run R11 (`make image`, scaled down with Im
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints by mode and the flow through placement and timing repair are in place, and the back-end stages (timing repair, clock tree, routing, fill, GDS, hand-off views and `make signoff`) are written but have not yet taken a netlist to GDS. RTL freeze has not been declared. The figures below come from commit d01a152 (runs R11), except where a row names another run. `runs/README.rst` lists every run.
+The block is **not signed off**, and no run has reached routing yet. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. The RTL, the testbench, the constraints by mode and the flow through placement, timing repair and the balanced clock tree have run on the frozen RTL (run R13). Global and detailed routing, extraction, GDS and the `signoff` run have not yet been run on it, so most sign-off checks have not judged the block. The figures below come from run R13 on the frozen RTL with the flow of the commit that holds this README, except where a row names another run. `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Idle latency, first quote after its update | at most 14 cycles | 13 cycles (both paths) | R11, `ipe_tb test=latency_leg`, `latency_strat` | met |
-| Sustained update interval | at most 8.0 cycles | 8.20 cycles | R11, `ipe_tb test=workload` | open |
-| Evaluations per accepted update (workload) | at least 24.0 | 25.80 | R11 | met |
-| Changed share c, implied-in changes k | recorded | 0.31, 0.49 | R11 | recorded |
-| Testbench runs | 12 of 12 pass | 10 of 12 (workload rate, conflation at a held `strat_out`) | R11 | open |
-| Second-review cases SR-1 to SR-5 | covered by a test | all sequences pass | R11, `doc/design_review.rst` | met |
-| Control outputs known after reset (Icarus, four-state) | none unknown | none | R11, `make xcheck` | met |
-| Synthesized cells (`size` bar, 1.5 x 100,000, buffers and ties aside) | at most 150,000 | 146,487 (159,097 in all, 37,939 flip-flops) | R11 | met |
-| Planned size | about 50,000 placed cells | about three times the plan | R11 | open |
-| Macros | 22 | 22 | R11 | met |
-| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -23.8 ps after the repair stage (TNS -373 ps; -165.5 ps before), hold +6.4 ps | R11 | met |
-| Global-route overflow (placed database, five repair passes) | 0 | 235 (177 on M4, 58 on M2; [map](doc/images/ipe_congestion.png)) | R11 | open |
-| Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.75% | R11 | met |
-| Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R11 | met |
-| Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
+| Idle latency, first quote after its update | at most 14 cycles | 13 cycles (both paths) | `ipe_tb test=latency_leg`, `latency_strat`, commit 831ba2e | met |
+| Sustained update interval | at most 8.0 cycles | 8.20 cycles | `ipe_tb test=workload`, commit 831ba2e | open |
+| Evaluations per accepted update (workload) | at least 24.0 | 25.80 | commit 831ba2e | met |
+| Changed share c, implied-in changes k | recorded | 0.31, 0.49 | commit 831ba2e | recorded |
+| Testbench runs | 12 of 12 pass | 11 of 12 (workload rate) | commit 831ba2e | open |
+| Random run over seeds | every seed passes | seeds 1 to 260 pass | `ipe_tb test=random +seed=N`, commit 43689d3 | met |
+| Second-review cases SR-1 to SR-5 | covered by a test | all sequences pass | `doc/design_review.rst` | met |
+| Control outputs known after reset (Icarus, four-state) | none unknown | none | `make xcheck` in CI | met |
+| Coverage of lines and branches | at least 90% | not given: the check stops while a run fails | | open |
+| Synthesized cells (`size` bar, 1.5 x 100,000, buffers and ties aside) | at most 150,000 | 146,470 (159,015 in all, 37,939 flip-flops) | R13 | met |
+| Planned size | about 50,000 placed cells | about three times the plan | R13 | open |
+| Macros | 22 | 22 | R13 | met |
+| Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -0.6 ps after the repair stage (TNS -1.2 ps; -132.9 ps before) | R13 | met |
+| Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
+| Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
+| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 69.9 ps at SS, 72.8 ps at FF (balanced tree, before repair) | R13, `scripts/clock_skew.tcl` | met |
+| SRAM clock against the registers' mean (own bound) | within 40 ps | +49.4 ps at SS, +49.3 ps at FF | R13 | open |
+| Setup after the clock tree at SS | 0 ps | -306.5 ps (TNS -45.3 ns) before repair, clock-gate enables worst | R13 | open |
+| Hold after the clock tree | 0 ps | -87.1 ps at SS, -98.1 ps at FF before repair | R13 | open |
+| SLVT share of cells | at most 28% | 16.45% of 173,031 (netlist of the balanced tree) | R13, `scripts/check_slvt.py` | met |
+| Global-route overflow (global routing alone, layer adjustments of the routing stage) | 0 | 0 on the repaired placement; with the balanced tree in, overflow was left after 15 extra iterations | R13 | open |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | not run | | open |
-| SLVT share of cells | at most 28% | not measured on a routed netlist | | open |
 | Static IR drop per rail | within 3% | not run | | open |
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
+| Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
-The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). Placed timing meets the 5% bar after the repair stage; the worst remaining paths run from the candidate-queue selects of the implied-in table through its table read into the status response and broadcast registers. The update interval missed 8.0 in three attempts (runs R06, R10, R11). While `strat_out` is held, the strategy egress sends the first two waiting quotes of a lane even when newer ones replaced them, which the testbench catches (`test=backpressure`). The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time; it passed on the netlist of run R08.
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On the netlist of R13's balanced tree it fails on chains 1 and 5 (the pattern never leaves `scan_out`), while `scripts/check_floorplan.tcl` traces all 16 chains intact on the same database; the cause is open.
+
+The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test has not yet run in full, because it needs the repaired clock-tree database and the final netlist.
 
 ## Test command
 
