@@ -507,8 +507,10 @@ state (IPE Specification, section 2.9) is the same in both.
    * - Two candidates for one leg and side, from one lane or several, in one
        cycle or close together
      - Decided one after the other by the rule of the IPE Specification,
-       section 2.7, in an order that is free. The implied-in quotes in between
-       may differ with the order. The final best does not.
+       section 2.7, in an order that is free, except that two candidates of
+       the same strategy are decided in the order of their evaluations. The
+       implied-in quotes in between may differ with the order. The final best
+       does not.
    * - Two implied-out quotes for one strategy and side waiting in the block
      - The newer replaces the older in place. The latest value is sent and
        intermediate values may be skipped.

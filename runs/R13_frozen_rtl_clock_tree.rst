@@ -143,8 +143,10 @@ Global routing alone, with the layer adjustments of the routing stage, left
 no overflow on the repaired placement after 10 extra iterations, and still had
 overflow after 15 extra iterations with the balanced tree in. The SLVT share of
 the balanced-tree netlist is 16.45% of 173,031 cells. The scan shift of that
-netlist fails on chains 1 and 5, although ``scripts/check_floorplan.tcl``
-traces all 16 chains intact on the same database.
+netlist fails on chains 1 and 5, and so does that of the repaired placement
+before the tree, although ``scripts/check_floorplan.tcl`` traces all 16 chains
+intact on the same database, and a trace of the simulated scan cone finds
+every flip-flop of those chains clocked from the clock multiplexer.
 
 .. code-block:: text
 
@@ -154,7 +156,26 @@ traces all 16 chains intact on the same database.
    SCAN FAIL chain 5: the pattern never leaves scan_out[5] within 3556 shifts
    PASS  chain_1                  2372 flops, ends at scan_out[1]
 
-6 Not run
+6 Layout self-test
+==================
+
+``scripts/selftest_layout.sh`` ran on the databases of this run. The first
+damaged floorplan set an SRAM to the orientation it already had and passed,
+so the damage now mirrors the SRAM from whatever orientation it has, and that
+copy fails. The clock case ran with its command fixed by hand, and the damaged
+tree, with an SRAM clock pin on the root of the tree, failed on 214.5 ps of
+skew and an SRAM 171.1 ps early at SS. The broken chain of the scan shift
+needs the final netlist.
+
+.. code-block:: text
+
+   SELFTEST track_share 2_3_pdn.odb expected pass: ok
+   SELFTEST track_share bad_grid.odb expected fail: ok
+   SELFTEST check_floorplan 3_3_place.odb expected pass: ok
+   SELFTEST check_floorplan bad_floorplan.odb expected fail: ok
+   SELFTEST check_floorplan bad_chain.odb expected fail: ok
+
+7 Not run
 =========
 
 Detailed routing, extraction, fill, GDS and the sign-off run have not been

@@ -38,7 +38,7 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
-The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On the netlist of R13's balanced tree it fails on chains 1 and 5 (the pattern never leaves `scan_out`), while `scripts/check_floorplan.tcl` traces all 16 chains intact on the same database; the cause is open.
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On R13's netlists, of the repaired placement and of the balanced tree alike, it fails on chains 1 and 5 (the pattern never leaves `scan_out`), while `scripts/check_floorplan.tcl` traces all 16 chains intact on the same databases; the cause is open.
 
 The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test has not yet run in full, because it needs the repaired clock-tree database and the final netlist.
 
