@@ -134,7 +134,21 @@ iterations and about an hour, and was stopped there.
 The clock-tree stage is now split into the tree with its balance
 (``4_1_tree.odb``) and the repair (``flow/scripts/cts_repair.tcl``), whose
 setup repair is bounded to 150 iterations, so that the stage ends and the
-rest is left to the repair after global routing.
+rest is left to the repair after global routing. The bounded repair, started
+again from the balanced tree, ended at -105.9 ps with a quarter of the TNS
+after the tree. The hold repair then found 28,204 endpoints, most of them
+scan inputs of neighbouring flip-flops of a chain, where only the skew and the
+hold time count.
+
+.. code-block:: text
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   setup                    corner      setup            tns       hold
+   setup                    ss         -105.9       -23457.6     -101.1
+   setup                    ff          193.1            0.0      -98.1
+   [INFO RSZ-0046] Found 28204 endpoints with hold violations.
+
+The hold repair was still running when this record was written.
 
 5 Other checks on the tree
 ==========================
@@ -143,18 +157,25 @@ Global routing alone, with the layer adjustments of the routing stage, left
 no overflow on the repaired placement after 10 extra iterations, and still had
 overflow after 15 extra iterations with the balanced tree in. The SLVT share of
 the balanced-tree netlist is 16.45% of 173,031 cells. The scan shift of that
-netlist fails on chains 1 and 5, and so does that of the repaired placement
-before the tree, although ``scripts/check_floorplan.tcl`` traces all 16 chains
-intact on the same database, and a trace of the simulated scan cone finds
-every flip-flop of those chains clocked from the clock multiplexer.
+netlist first failed on chains 1 and 5, and so did that of the repaired
+placement before the tree, although ``scripts/check_floorplan.tcl`` traces all
+16 chains intact on the same database. The simulated scan cone had no driver
+for those two outputs: the script took only the scan outputs that the netlist
+assigns from a chain net, and the repair had put a buffer on these two ports.
+Every scan output now seeds the cone, and the shift passes. With the scan
+input of one flip-flop tied low it fails on that flip-flop's chain.
 
 .. code-block:: text
 
    check_slvt: PASS, SLVT 16.45% of 173,031 cells (limit 28%)
-   chain  0: 2372 flops, 2185 bits out, 0 wrong
    SCAN FAIL chain 1: the pattern never leaves scan_out[1] within 3556 shifts
    SCAN FAIL chain 5: the pattern never leaves scan_out[5] within 3556 shifts
-   PASS  chain_1                  2372 flops, ends at scan_out[1]
+    BUFx12f_ASAP7_75t_R wire46425 (.A(_053049_), .Y(scan_out[1]));
+
+   after the fix
+   SCAN PASS 16 chains of 2371 to 2372 flops, 4556 shifts
+   --break-chain: scan input of \leg_out_data[65]$_DFF_P_ tied low
+   SCAN FAIL chain 13: the pattern never leaves scan_out[13] within 3556 shifts
 
 6 Layout self-test
 ==================

@@ -116,7 +116,10 @@ def scan_cone(instances, assigns, outputs):
             seeds += [pins['SI'], pins['SE'], pins['CLK']]
         elif cell.startswith('ICG'):
             seeds += [pins['SE'], pins['CLK']]
+    # A scan output may be assigned from a chain net or driven by a buffer
+    # that the repair put on the port, so every output bit is a seed.
     seeds += [left for left in assigned if left.startswith('scan_out')]
+    seeds += [f'scan_out[{chain}]' for chain in range(CHAINS)]
 
     keep = {index for index, (cell, _, _) in enumerate(instances) if cell.startswith(('SDF', 'ICG'))}
     seen = set()

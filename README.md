@@ -27,10 +27,11 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 | Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -0.6 ps after the repair stage (TNS -1.2 ps; -132.9 ps before) | R13 | met |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
+| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts (netlist of the balanced tree) | R13, `scripts/scan_shift.py` | met |
 | Clock skew over registers and SRAMs (own bound) | at most 120 ps | 69.9 ps at SS, 72.8 ps at FF (balanced tree, before repair) | R13, `scripts/clock_skew.tcl` | met |
 | SRAM clock against the registers' mean (own bound) | within 40 ps | +49.4 ps at SS, +49.3 ps at FF | R13 | open |
-| Setup after the clock tree at SS | 0 ps | -306.5 ps (TNS -45.3 ns) before repair, clock-gate enables worst | R13 | open |
-| Hold after the clock tree | 0 ps | -87.1 ps at SS, -98.1 ps at FF before repair | R13 | open |
+| Setup after the clock tree at SS | 0 ps | -105.9 ps (TNS -23.5 ns) after the bounded repair; -306.5 ps (TNS -45.3 ns) before, clock-gate enables worst | R13 | open |
+| Hold after the clock tree | 0 ps | -101.1 ps at SS, -98.1 ps at FF before the hold repair, 28,204 endpoints | R13 | open |
 | SLVT share of cells | at most 28% | 16.45% of 173,031 (netlist of the balanced tree) | R13, `scripts/check_slvt.py` | met |
 | Global-route overflow (global routing alone, layer adjustments of the routing stage) | 0 | 0 on the repaired placement; with the balanced tree in, overflow was left after 15 extra iterations | R13 | open |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | not run | | open |
@@ -38,7 +39,7 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 | No shape or via above M7 in the final GDS | none | no GDS yet | | open |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
-The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On R13's netlists, of the repaired placement and of the balanced tree alike, it fails on chains 1 and 5 (the pattern never leaves `scan_out`), while `scripts/check_floorplan.tcl` traces all 16 chains intact on the same databases; the cause is open.
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On the netlist of R13's balanced tree it passes all 16 chains, and with the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. It had failed chains 1 and 5 there first, because it took only the scan outputs that the netlist assigns, while those two are driven by a buffer that the repair put on the port.
 
 The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test has not yet run in full, because it needs the repaired clock-tree database and the final netlist.
 
