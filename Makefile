@@ -166,9 +166,9 @@ early: $(BUILD_DIR)/3_3_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_3_place.odb --out build/signoff-early
 
 # Mutants join once every run of the bench passes: a mutant draw needs a
-# clean bench to count as caught.
+# clean bench to count as caught. Coverage runs from RTL freeze on.
 bench:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-bench
 
 xcheck:
 	scripts/xcheck.sh --out build/xcheck

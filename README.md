@@ -32,6 +32,7 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 | SRAM clock against the registers' mean (own bound) | within 40 ps | +49.4 ps at SS, +49.3 ps at FF | R13 | open |
 | Setup after the clock tree at SS | 0 ps | -105.9 ps (TNS -23.5 ns) after the bounded repair; -306.5 ps (TNS -45.3 ns) before, clock-gate enables worst | R13 | open |
 | Hold after the clock tree | 0 ps | -101.1 ps at SS, -98.1 ps at FF before the hold repair, 28,204 endpoints | R13 | open |
+| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% | R13, `scripts/track_share.tcl` | met |
 | SLVT share of cells | at most 28% | 16.45% of 173,031 (netlist of the balanced tree) | R13, `scripts/check_slvt.py` | met |
 | Global-route overflow (global routing alone, layer adjustments of the routing stage) | 0 | 0 on the repaired placement; with the balanced tree in, overflow was left after 15 extra iterations | R13 | open |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | not run | | open |
@@ -49,7 +50,7 @@ The project's own checks are each shown to fail on a bad input: `scripts/check_s
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench`, and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 20 minutes with eight threads on a clean clone of commit 3bd0718. Mutants join once every testbench run passes, and coverage at RTL freeze.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
 
 ## Tools
 
@@ -64,8 +65,8 @@ The project needs these installed tools: the `signoff` command (the sign-off of 
 | `tb/` | Top-level testbench, four-state reset check, SRAM simulation models |
 | `doc/` | Specification, interface specification, design review table |
 | `flow/` | ORFS configuration, constraints by mode, the flow's Tcl stages |
-| `scripts/` | Kit reduction and its check, floorplan check, reset check |
+| `scripts/` | Kit reduction and its check, floorplan and scan check, reset check, scan shift, clock skew, track share, SLVT share, GDS layers, feed points, self-tests of these checks |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
 | `runs/` | Run table and the record of each run that decided something |
 
-`make place` runs synthesis through detailed placement into `build/ipe`, `make check-floorplan` and `make early` judge the placed database, and `make bench` runs the testbench through `signoff`.
+`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads and runs `signoff` with the project's own checks.
