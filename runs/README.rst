@@ -29,6 +29,7 @@ R10    a20e072           placement            166,184    -162.2    -25,140      
 R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4    235              56,502
 R12    d01a152           clock tree, stopped  159,119    -328.9    -91,091        -175.6                   56,502
 R13    831ba2e           clock tree           159,015    -306.5    -45,285        -98.1                    56,520
+R14    831ba2e           clock tree only      159,015    -323.0    -61,924        -108.4                   56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.

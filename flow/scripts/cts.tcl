@@ -55,9 +55,12 @@ clock_tree_synthesis \
 # SRAM clocks on the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed by the net that
-# feeds the nearest leaf buffer of its former clock net. The SRAM is then one
-# buffer below that net, like the registers of the leaf. The dummy loads that
+# Each SRAM gets a buffer of its own beside its clock pin, fed from one level
+# above the nearest leaf buffer of its former clock net. The SRAM then comes
+# out ahead of the registers of that leaf, and the branch balance below delays
+# it to the target like any early leaf. Hung at the leaf's own level, the
+# latest SRAM ended 49 ps after the registers' mean, since the balance only
+# adds delay. The dummy loads that
 # the tree builder adds for balance drive nothing and are passed over.
 proc leaf_buffers {root} {
   set leaves {}
@@ -115,7 +118,12 @@ foreach entry $memory_clocks {
   set buffer [odb::dbInst_create $block $master "clkbuf_sram_$index"]
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set feed [[$nearest findITerm A] getNet]
+  set upper [$feed getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set feed [[[$upper getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x [expr {round($pin_y)}]

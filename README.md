@@ -8,7 +8,7 @@ The picture shows the placed block of run R11 (`make image`, scaled down with Im
 
 ## Status
 
-The block is **not signed off**, and no run has reached routing yet. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. The RTL, the testbench, the constraints by mode and the flow through placement, timing repair and the balanced clock tree have run on the frozen RTL (run R13). Global and detailed routing, extraction, GDS and the `signoff` run have not yet been run on it, so most sign-off checks have not judged the block. The figures below come from run R13 on the frozen RTL with the flow of the commit that holds this README, except where a row names another run. `runs/README.rst` lists every run.
+The block is **not signed off**, and no run has reached routing yet. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. The RTL, the testbench, the constraints by mode and the flow through placement, timing repair and the balanced clock tree have run on the frozen RTL (run R13). Global and detailed routing, extraction, GDS and the `signoff` run have not yet been run on it, so most sign-off checks have not judged the block. The figures below come from run R13 on the frozen RTL with the flow of commit b19821d, except where a row names another run. `runs/README.rst` lists every run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -29,7 +29,7 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
 | Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts (netlist of the balanced tree) | R13, `scripts/scan_shift.py` | met |
 | Clock skew over registers and SRAMs (own bound) | at most 120 ps | 69.9 ps at SS, 72.8 ps at FF (balanced tree, before repair) | R13, `scripts/clock_skew.tcl` | met |
-| SRAM clock against the registers' mean (own bound) | within 40 ps | +49.4 ps at SS, +49.3 ps at FF | R13 | open |
+| SRAM clock against the registers' mean (own bound) | within 40 ps | +11.2 ps at SS, +26.6 ps at FF with the SRAMs hung one level higher (skew then 75.6 and 84.9 ps); +49.4 and +49.3 ps in R13 | R14, `scripts/clock_skew.tcl` | met |
 | Setup after the clock tree at SS | 0 ps | -105.9 ps (TNS -23.5 ns) after the bounded repair; -306.5 ps (TNS -45.3 ns) before, clock-gate enables worst | R13 | open |
 | Hold after the clock tree | 0 ps | -101.1 ps at SS, -98.1 ps at FF before the hold repair, 28,204 endpoints | R13 | open |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% | R13, `scripts/track_share.tcl` | met |
@@ -42,7 +42,7 @@ The block is **not signed off**, and no run has reached routing yet. The RTL is 
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11). The clock tree builder balanced the 515 clock-gate branches against the free flip-flops to within 241 ps only (run R12); the flow now delays each early branch ahead of its gate or leaf buffer, which brought the skew to 70 ps (run R13). The worst paths after the tree are the clock-gate enables, whose gate clock pins lead their registers by up to 250 ps; the repair after the tree gains slowly on them, and cloning the gates near their registers made the tree worse before repair (R13, variant H). That is the next work of the block, ahead of routing. The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. On the netlist of R13's balanced tree it passes all 16 chains, and with the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. It had failed chains 1 and 5 there first, because it took only the scan outputs that the netlist assigns, while those two are driven by a buffer that the repair put on the port.
 
-The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test has not yet run in full, because it needs the repaired clock-tree database and the final netlist.
+The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test has not yet run in one piece, because its scan case reads the final netlist; its cases ran one by one on the databases of R13 (runs/R13, section 6).
 
 ## Test command
 
