@@ -1011,10 +1011,11 @@ buffers, routed on M4 to M7. The 515 clock gates that synthesis inserts each
 root a branch of their own. The SRAM clock pins are taken off the clock net
 while the tree is built and then hung, each through a buffer of its own, one
 level above the nearest leaf buffer, so that an SRAM starts ahead of the
-registers next to it and the balance below brings it to them. The tree builder balances the gated branches against
-the free flip-flops only coarsely, so the flow then delays every early branch
-by a chain of buffers ahead of its gate or leaf buffer, until its mean
-arrival at SS nears the 85th percentile of all leaves.
+registers next to it and the balance below brings it to them. The tree builder
+balances the gated branches against the free flip-flops only coarsely, so the
+flow then delays every early branch by a chain of buffers ahead of its gate or
+leaf buffer, until its mean arrival at SS nears the 85th percentile of all
+leaves.
 
 The tree is held to the bounds below at SS and at FF, on the late arrival of
 the rising edge at every register and SRAM clock pin, as the timer gives
