@@ -148,7 +148,10 @@ hold time count.
    setup                    ff          193.1            0.0      -98.1
    [INFO RSZ-0046] Found 28204 endpoints with hold violations.
 
-The hold repair was still running when this record was written.
+The hold repair was still running when this record was written, at a hold
+TNS of -78.6 ns after 13,670 iterations and 10,605 buffers (2.2% of area),
+gaining about 1.3 ns a minute, so the stage database ``4_cts.odb`` was not
+written.
 
 5 Other checks on the tree
 ==========================
