@@ -30,6 +30,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis, and the chains and clock-gate test enables are wired after global placement"
 
+# Port bits that the packet layouts fix or ignore (interface specification,
+# sections 2 to 6)
+
+[[allow]]
+what = "constant_output"
+names = [
+  "leg_out_data[128]", "leg_out_data[129]", "leg_out_data[130]",
+  "leg_out_data[131]", "leg_out_data[151]", "leg_out_data[159]",
+  "strat_out_data[68]", "strat_out_data[69]", "strat_out_data[70]",
+  "strat_out_data[71]", "strat_out_data[141]", "strat_out_data[142]",
+  "strat_out_data[143]", "strat_out_data[144]", "strat_out_data[145]",
+  "strat_out_data[146]", "strat_out_data[147]", "strat_out_data[148]",
+  "strat_out_data[149]", "strat_out_data[150]", "strat_out_data[151]",
+  "strat_out_data[152]", "strat_out_data[153]", "strat_out_data[154]",
+  "strat_out_data[155]", "strat_out_data[156]", "strat_out_data[157]",
+  "strat_out_data[158]", "strat_out_data[159]"
+]
+reason = "packet bits that every layout of the port marks as unused or reserved and sends as 0, the type field's top bit (every type code is below 8), the fixed type PKT_IMPLIED_OUT (5) of strat_out, and slot 0's valid bit, which is always 1 (interface specification, sections 2, 5 and 6)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "leg_in_data[108]", "leg_in_data[109]", "leg_in_data[110]",
+  "leg_in_data[111]", "leg_in_data[112]", "leg_in_data[113]",
+  "leg_in_data[114]", "leg_in_data[115]", "leg_in_data[116]",
+  "leg_in_data[117]", "leg_in_data[118]", "leg_in_data[119]",
+  "leg_in_data[120]", "leg_in_data[121]", "leg_in_data[122]",
+  "leg_in_data[123]", "leg_in_data[124]", "leg_in_data[125]",
+  "leg_in_data[126]", "leg_in_data[127]", "leg_in_data[128]",
+  "leg_in_data[129]", "leg_in_data[130]", "leg_in_data[131]",
+  "strat_in_data[108]", "strat_in_data[109]", "strat_in_data[110]",
+  "strat_in_data[111]", "strat_in_data[112]", "strat_in_data[113]",
+  "strat_in_data[114]", "strat_in_data[115]", "strat_in_data[116]",
+  "strat_in_data[117]", "strat_in_data[118]", "strat_in_data[119]",
+  "strat_in_data[120]", "strat_in_data[121]", "strat_in_data[122]",
+  "strat_in_data[123]", "strat_in_data[124]", "strat_in_data[125]",
+  "strat_in_data[126]", "strat_in_data[127]", "strat_in_data[128]",
+  "strat_in_data[129]", "strat_in_data[130]", "strat_in_data[131]",
+  "strat_in_data[132]", "strat_in_data[133]", "strat_in_data[134]",
+  "strat_in_data[135]", "strat_in_data[136]", "strat_in_data[137]",
+  "strat_in_data[138]", "strat_in_data[139]", "strat_in_data[140]",
+  "strat_in_data[141]", "strat_in_data[142]", "strat_in_data[143]",
+  "strat_in_data[144]"
+]
+reason = "packet bits that no layout of the port uses; the interface specification has them sent as 0 and ignored on input (sections 2, 3 and 4)"
+
 # SRAM models used in simulation
 
 [[macro]]

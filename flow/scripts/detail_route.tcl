@@ -15,11 +15,19 @@ if {![grt::have_routes]} {
 # the make variable rather than taken from the machine.
 set_thread_count $::env(THREADS)
 
+# DROUTE_END_ITER bounds the router's search-and-repair iterations, for a
+# pass that has to end within a session; unset, the router's own limit holds.
+set end_iter {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  set end_iter [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1 \
+  {*}$end_iter
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -52,6 +52,9 @@ report_corner_slack routed $report
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
+# GRT_REPAIR=0 leaves the repair out, for a first pass that has to end
+# within a session; the timing then goes to detailed routing as routed.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR) ne "0"} {
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -65,6 +68,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -86,6 +90,8 @@ if {$antenna_nets > 0} {
 
 estimate_parasitics -global_routing
 report_corner_slack repair $report
+report_checks -path_delay max -scenes ss -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -scenes ff -format full_clock_expanded -digits 1 >> $report
 tee -append -file $report {report_design_area}
 tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 puts "global_route: $antenna_nets nets break antenna rules"
