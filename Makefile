@@ -37,7 +37,7 @@ SIGNOFF  := signoff run signoff/ipe.toml -j $(THREADS)
 
 FLOW_SDC  := $(addprefix flow/constraints/,ipe_flow.sdc ipe_common.sdc ipe_ports_core.sdc)
 
-.PHONY: all kit check-kit synth floorplan place groute-map image check-floorplan \
+.PHONY: all kit check-kit synth floorplan place groute-map image image-final check-floorplan \
         ci-flow ci-early early bench xcheck ci ci-branches clean
 
 all: place groute-map image
@@ -134,6 +134,11 @@ $(BUILD_DIR)/ipe_congestion.png: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/sc
 	$(OPENROAD) flow/scripts/groute_map.tcl 2>&1 | tee $(LOG_DIR)/4_groute_map.log
 
 image: $(BUILD_DIR)/ipe_placed.png
+
+image-final: $(BUILD_DIR)/ipe_6_final.png
+
+$(BUILD_DIR)/ipe_6_final.png: $(BUILD_DIR)/6_final.odb $(call stamp,flow/scripts/image.tcl)
+	IMAGE_STAGE=6_final $(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOG_DIR)/image_final.log
 
 $(BUILD_DIR)/ipe_placed.png: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/scripts/image.tcl)
 	$(OPENROAD) flow/scripts/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
@@ -303,7 +308,7 @@ FINAL_CHECK := env CHECK_STAGE=6_final CHECK_DB=$(BUILD_DIR)/6_final.odb \
                openroad -no_init -exit -threads $(SIGNOFF_THREADS)
 
 signoff:
-	$(MAKE) THREADS=$(SIGNOFF_THREADS) kit views
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) kit views image-final
 	SOURCES_DB=$(BUILD_DIR)/6_final.odb SOURCES_OUT=$(BUILD_DIR)/ipe_sources.toml \
 	  openroad -no_init -exit -threads $(SIGNOFF_THREADS) scripts/power_sources.tcl \
 	  2>&1 | tee $(LOG_DIR)/power_sources.log

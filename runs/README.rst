@@ -10,7 +10,8 @@ IPE Runs
 Every run that decided something has a record in this folder. The table below
 gives each run's stage and main figures. Slack is at SS in the func mode,
 with ideal clocks up to the repair stage and propagated ones from the clock
-tree on, and without extracted parasitics before the final stage. Area is the synthesized area of cells and macros. Hold, overflow and
+tree on, and without extracted parasitics before the final stage; R15's
+slack and hold are those of its global route, before detailed routing. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
@@ -30,6 +31,7 @@ R11    d01a152           placement, repair    159,097    -23.8     -373         
 R12    d01a152           clock tree, stopped  159,119    -328.9    -91,091        -175.6                   56,502
 R13    831ba2e           clock tree           159,015    -306.5    -45,285        -98.1                    56,520
 R14    831ba2e           clock tree only      159,015    -323.0    -61,924        -108.4                   56,520
+R15    831ba2e           signoff, partial     159,015    -330.7    -137,065       -212.4  162       21,265  56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
 
 The testbench runs are summarized below.

@@ -314,7 +314,7 @@ foreach edge {north south west} {
 # ------------------------------------------------------------------------------
 
 # A test enable counts as on scan_en when buffers alone lie between it and
-# the port.
+# the port. The kit's hold cells (HB*) are buffers too.
 proc from_scan_enable {net} {
   global enable_source
   set start $net
@@ -329,7 +329,7 @@ proc from_scan_enable {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       set enable_source($net) 0
       break
     }
@@ -362,7 +362,7 @@ foreach inst [$block getInsts] {
 item [expr {$wrong_enable == 0}] test_enable "$wrong_enable scan flops or clock gates off scan_en"
 
 # Each chain is traced from scan_in through SI and QN to scan_out, across any
-# buffers that repair put on the way.
+# buffers or hold cells that repair put on the way.
 proc reached {net} {
   set nets [list $net]
   set loads {}
@@ -376,7 +376,7 @@ proc reached {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

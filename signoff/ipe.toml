@@ -1,6 +1,9 @@
 # The M7 feed points of the IR analysis are written by scripts/power_sources.tcl.
 include = ["signoff/ipe.limits.toml", "signoff/ipe_sources.toml"]
 design = "design.json"
+# About 210,000 instances after the tree and hold cells: every tool gets four
+# times its default time-out.
+patience = 4
 
 # A trial build is judged with -D build=build/NAME.
 [vars]
