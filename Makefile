@@ -230,15 +230,26 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb $(call stamp,flow/scripts/cts_
 
 groute: $(BUILD_DIR)/5_1_grt.odb
 
+# The first pass through routing is bounded so that it ends within a working
+# day: no repair on the global route's parasitics (GRT_REPAIR=0, its
+# repair_design alone took over 18 minutes in R15) and the detailed router's
+# first two iterations only (DROUTE_END_ITER=1). Empty values lift the bounds.
+# The detailed route runs on a thread count of its own, pinned like THREADS.
+GRT_REPAIR      ?= 0
+DROUTE_END_ITER ?= 1
+ROUTE_THREADS   ?= 14
+
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+	GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
 
 route: $(BUILD_DIR)/5_2_route.odb
 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/detail_route.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+	DROUTE_END_ITER=$(DROUTE_END_ITER) THREADS=$(ROUTE_THREADS) \
+	  env time -f 'elapsed %e s, peak %M kB' openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	  flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
 # ------------------------------------------------------------------------------
 # Fill, extraction and GDS
