@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/clock_wires.tcl
 load_corner_stage 4_cts
 estimate_parasitics -placement
 read_flow_sdc
@@ -47,6 +48,12 @@ global_route -congestion_report_file $congestion -congestion_iterations 20 -allo
 estimate_parasitics -global_routing
 close [open $report w]
 report_corner_slack routed $report
+
+# The leaf clock nets lost up to 212 ps after the global route of R15, against
+# about 70 ps estimated from placement and on a route of the clock nets alone,
+# so their routed wire delays are listed with each route.
+close [open $build_dir/reports/5_1_clock_wires.rpt w]
+report_clock_wires routed $build_dir/reports/5_1_clock_wires.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on routed parasitics
