@@ -217,7 +217,7 @@ $(BUILD_DIR)/3_4_repair.odb: $(BUILD_DIR)/3_3_place.odb $(call stamp,flow/script
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_4_repair.odb $(call stamp,flow/scripts/cts.tcl) $(LOAD)
+$(BUILD_DIR)/4_1_tree.odb: $(BUILD_DIR)/3_4_repair.odb $(call stamp,flow/scripts/cts.tcl flow/scripts/clock_wires.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOG_DIR)/4_1_tree.log
 
@@ -239,7 +239,7 @@ GRT_REPAIR      ?= 0
 DROUTE_END_ITER ?= 1
 ROUTE_THREADS   ?= 14
 
-$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl) $(LOAD)
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl flow/scripts/clock_wires.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
 	GRT_REPAIR=$(GRT_REPAIR) $(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
 

@@ -9,7 +9,8 @@
 # listed, and a histogram of all of them in steps of 20 ps. The timing must be
 # up to date (report_corner_slack brings it up to date).
 
-proc clock_wire_late_ss {pin} {
+# Late arrival of the rising clk_core edge at a pin at SS, in ps, or empty
+proc slow_clock_arrival {pin} {
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   set arrival ""
   while {[$paths has_next]} {
@@ -53,14 +54,14 @@ proc report_clock_wires {title file {count 25}} {
     if {$driver eq "" || $loads eq "" || $xs eq ""} {
       continue
     }
-    set start [clock_wire_late_ss $driver]
+    set start [slow_clock_arrival $driver]
     if {$start eq ""} {
       continue
     }
     set worst 0.0
     set worst_pin ""
     foreach load $loads {
-      set end [clock_wire_late_ss $load]
+      set end [slow_clock_arrival $load]
       if {$end ne "" && $end - $start > $worst} {
         set worst [expr {$end - $start}]
         set worst_pin [get_full_name $load]

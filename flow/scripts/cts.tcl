@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/clock_wires.tcl
 load_corner_stage 3_4_repair
 read_sdc $flow_sdc
 file mkdir $build_dir/reports
@@ -154,19 +155,6 @@ set delay_buffer BUFx12_ASAP7_75t_SL
 set buffer_delay 20.0
 set balance_quantile 0.85
 
-proc slow_arrival {pin} {
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ ss \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
-      set arrival [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  return $arrival
-}
-
 # Clock sinks by the cell that drives them, and the clock gate above it
 proc sink_groups {} {
   # The arrivals are read off the timing graph, which the report brings up
@@ -189,7 +177,7 @@ proc sink_groups {} {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
-    set arrival [slow_arrival $pin]
+    set arrival [slow_clock_arrival $pin]
     set net [$iterm getNet]
     if {$arrival eq "" || $net eq "NULL"} {
       continue
