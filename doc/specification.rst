@@ -767,19 +767,19 @@ script (run R09). The counts below leave out buffers and ties, as the locked
 ``size`` check does. The block figure is the flow's synthesis of run R11, and
 the unit figures come from each unit synthesized alone with the same script.
 
-================  ================  ==========  ===========
-Unit              Module            Cells       Flip-flops
-================  ================  ==========  ===========
-Evaluation lane   ``ipe_lane``      16,287 each 3,013 each
-Implied-in table  ``ipe_leg_best``  25,512      13,287
-Strategy egress   ``ipe_strat_tx``  10,519      3,423
-Fan-out walker    ``ipe_walker``    6,344       958
-Configuration     ``ipe_config``    3,789       1,223
-Leg egress        ``ipe_leg_tx``    2,279       414
-Leg ingress       ``ipe_leg_rx``    712         275
-Strategy ingress  ``ipe_strat_rx``  638         249
-Block, mapped     ``ipe_top``       146,487     37,939
-================  ================  ==========  ===========
+================  ================  ============  ===========
+Unit              Module            Cells         Flip-flops
+================  ================  ============  ===========
+Evaluation lane   ``ipe_lane``      16,287 each   3,013 each
+Implied-in table  ``ipe_leg_best``  25,512        13,287
+Strategy egress   ``ipe_strat_tx``  10,519        3,423
+Fan-out walker    ``ipe_walker``    6,344         958
+Configuration     ``ipe_config``    3,789         1,223
+Leg egress        ``ipe_leg_tx``    2,279         414
+Leg ingress       ``ipe_leg_rx``    712           275
+Strategy ingress  ``ipe_strat_rx``  638           249
+Block, mapped     ``ipe_top``       146,487       37,939
+================  ================  ============  ===========
 
 The block lies under the locked ceiling of 150,000 synthesized cells (1.5
 times the 100,000 of the limits), but about three times the planned 50,000.

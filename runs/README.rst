@@ -11,28 +11,31 @@ Every run that decided something has a record in this folder. The table below
 gives each run's stage and main figures. Slack is at SS in the func mode,
 with ideal clocks up to the repair stage and propagated ones from the clock
 tree on, and without extracted parasitics before the final stage; R15's
-slack and hold are those of its global route, before detailed routing. Area is the synthesized area of cells and macros. Hold, overflow and
+slack and hold are those of its global route, before detailed routing; R16's
+are those of its final stage, with extracted parasitics and the flow's
+constraints (its signoff run's figures are in its record). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 
-=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
-Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC    Area (um2)
-=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
-R01    before 6153422    synthesis            459,133                                                      86,758
+=====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
+Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC     Area (um2)
+=====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
+R01    before 6153422    synthesis            459,133                                                       86,758
 R02    before 6153422    testbench
-R03    before 6153422    placement            265,052    -427.0    -1,134,140                              68,300
-R04    before 6d65165    global place failed  266,479                                                      68,546
+R03    before 6153422    placement            265,052    -427.0    -1,134,140                               68,300
+R04    before 6d65165    global place failed  266,479                                                       68,546
 R05    6d65165           testbench
 R06    9c217cd           testbench
-R07    as R04            placement            266,479    -1,352.5  -7,437,748                              68,546
-R08    6d65165           global route         234,816    -284.1    -730,893       +10.0   174              64,380
-R09    6d65165           placement            204,407    -335.4    -969,086       +2.2                     61,610
-R10    a20e072           placement            166,184    -162.2    -25,140        +6.9                     58,084
-R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4    235              56,502
-R12    d01a152           clock tree, stopped  159,119    -328.9    -91,091        -175.6                   56,502
-R13    831ba2e           clock tree           159,015    -306.5    -45,285        -98.1                    56,520
-R14    831ba2e           clock tree only      159,015    -323.0    -61,924        -108.4                   56,520
+R07    as R04            placement            266,479    -1,352.5  -7,437,748                               68,546
+R08    6d65165           global route         234,816    -284.1    -730,893       +10.0   174               64,380
+R09    6d65165           placement            204,407    -335.4    -969,086       +2.2                      61,610
+R10    a20e072           placement            166,184    -162.2    -25,140        +6.9                      58,084
+R11    d01a152           placement, repair    159,097    -23.8     -373           +6.4    235               56,502
+R12    d01a152           clock tree, stopped  159,119    -328.9    -91,091        -175.6                    56,502
+R13    831ba2e           clock tree           159,015    -306.5    -45,285        -98.1                     56,520
+R14    831ba2e           clock tree only      159,015    -323.0    -61,924        -108.4                    56,520
 R15    831ba2e           signoff, partial     159,015    -330.7    -137,065       -212.4  162       21,265  56,520
-=====  ================  ===================  =========  ========  =============  ======  ========  =====  ============
+R16    831ba2e           signoff, partial     159,015    -486.1    -171,070       -192.8  161       21,536  56,520
+=====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.
 
