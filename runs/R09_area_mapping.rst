@@ -3,9 +3,9 @@
 .. ABC area mapping against the stock speed script
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 R09 ABC area mapping against the stock speed script
-==================================================
+===================================================
 
 The RTL of run R08 (commit 6d65165) was synthesized again with one change: ABC
 maps with a single delay-aware area pass (``&st; &dch; &nf``, then buffering

@@ -51,16 +51,16 @@ worked on one endpoint, a scan-enable pin 215 ps short at a 588 ps input
 delay. Both scan controls are constants in every sign-off mode, so the flow
 SDC no longer times their setup.
 
-==========================  ============  ============
-Figure                      R09           R10
-==========================  ============  ============
-Cells for ``size``          190,289       153,624
-Flip-flops                  43,229        42,115
-Die (um)                    717.1 x 179.3 699.8 x 175.0
-Placed WNS at SS (ps)       -335.4        -162.2
-Placed TNS at SS (ps)       -969,086      -25,140
-Worst hold (ps)             +2.2          +6.9
-Global placement time (s)   1,715         1,536
-==========================  ============  ============
+=========================  =============  =============
+Figure                     R09            R10
+=========================  =============  =============
+Cells for ``size``         190,289        153,624
+Flip-flops                 43,229         42,115
+Die (um)                   717.1 x 179.3  699.8 x 175.0
+Placed WNS at SS (ps)      -335.4         -162.2
+Placed TNS at SS (ps)      -969,086       -25,140
+Worst hold (ps)            +2.2           +6.9
+Global placement time (s)  1,715          1,536
+=========================  =============  =============
 
 Not run: timing repair to its end, global route.

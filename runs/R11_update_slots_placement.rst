@@ -3,9 +3,9 @@
 .. Placement of the RTL with update book slots
 .. ----------------------------------------------------------------------------
 
-==============================================
+===============================================
 R11 Placement of the RTL with update book slots
-==============================================
+===============================================
 
 The RTL of commit d01a152 (update book slots, early quote credits, robust
 lane guard) was synthesized and placed with the timing-driven flow on six
@@ -53,19 +53,19 @@ table read into the status response and broadcast registers.
    Design area 60709 um^2 52% utilization.
    elapsed 1224.74 s, peak 1818812 kB
 
-==========================  ============  ============
-Figure                      R10           R11
-==========================  ============  ============
-Cells for ``size``          153,624       146,487
-Flip-flops                  42,115        37,939
-Die (um)                    699.8 x 175.0 691.2 x 172.8
-Placed WNS at SS (ps)       -162.2        -165.5
-Placed TNS at SS (ps)       -25,140       -22,271
-WNS after repair (ps)       not run       -23.8
-TNS after repair (ps)       not run       -373
-Worst hold (ps)             +6.9          +6.4
-Update interval (cycles)    8.68          8.20
-==========================  ============  ============
+========================  =============  =============
+Figure                    R10            R11
+========================  =============  =============
+Cells for ``size``        153,624        146,487
+Flip-flops                42,115         37,939
+Die (um)                  699.8 x 175.0  691.2 x 172.8
+Placed WNS at SS (ps)     -162.2         -165.5
+Placed TNS at SS (ps)     -25,140        -22,271
+WNS after repair (ps)     not run        -23.8
+TNS after repair (ps)     not run        -373
+Worst hold (ps)           +6.9           +6.4
+Update interval (cycles)  8.68           8.20
+========================  =============  =============
 
 The placed database (before repair) was globally routed for the congestion
 map (``make groute-map``, five passes of overflow repair), now

@@ -3,9 +3,9 @@
 .. First clock tree of the full block
 .. ----------------------------------------------------------------------------
 
-===================================
+======================================
 R12 First clock tree of the full block
-===================================
+======================================
 
 The RTL of commit d01a152 was taken from synthesis into the clock-tree stage
 with eight threads (``make groute THREADS=8``, flow of commit 43689d3). It

@@ -3,9 +3,9 @@
 .. Frozen RTL through the balanced clock tree
 .. ----------------------------------------------------------------------------
 
-===========================================
+==============================================
 R13 Frozen RTL through the balanced clock tree
-===========================================
+==============================================
 
 The RTL of commit 831ba2e, the frozen RTL, was synthesized, placed and
 repaired (``make place`` on six threads, ``make repair`` on four), and then
@@ -64,18 +64,18 @@ its leaves, not of its latest leaf, so that fewer buffers are added below it.
    ss             69.9             49.4      FAIL
    ff             72.8             49.3      FAIL
 
-=========================  ==========  ==========
-Figure                     R12         R13
-=========================  ==========  ==========
-Clock buffer               LVT         SLVT
-Skew at SS (ps)            241.4 [1]_  69.9
-Skew at FF (ps)            154.8 [1]_  72.8
-Worst SRAM offset SS (ps)  -145.7 [1]_ +49.4
-Setup after the tree (ps)  -328.9      -306.5
-TNS after the tree (ns)    -91.1       -45.3
-Hold at SS (ps)            -175.6      -87.1
-Hold at FF (ps)            -137.0      -98.1
-=========================  ==========  ==========
+=========================  ===========  ======
+Figure                     R12          R13
+=========================  ===========  ======
+Clock buffer               LVT          SLVT
+Skew at SS (ps)            241.4 [1]_   69.9
+Skew at FF (ps)            154.8 [1]_   72.8
+Worst SRAM offset SS (ps)  -145.7 [1]_  +49.4
+Setup after the tree (ps)  -328.9       -306.5
+TNS after the tree (ns)    -91.1        -45.3
+Hold at SS (ps)            -175.6       -87.1
+Hold at FF (ps)            -137.0       -98.1
+=========================  ===========  ======
 
 .. [1] Variant A of R12, with SLVT buffers and without the balance.
 

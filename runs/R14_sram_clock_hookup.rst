@@ -3,9 +3,9 @@
 .. SRAM clocks hung one level higher in the tree
 .. ----------------------------------------------------------------------------
 
-==============================================
+=================================================
 R14 SRAM clocks hung one level higher in the tree
-==============================================
+=================================================
 
 In R13 the latest SRAM was clocked 49.4 ps after the registers' mean at SS,
 over the bound of 40 ps, because its buffer hung on a late leaf net and the

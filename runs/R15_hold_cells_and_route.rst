@@ -3,9 +3,9 @@
 .. Hold cells after the tree, global and detailed routing
 .. ----------------------------------------------------------------------------
 
-==================================================
+==========================================================
 R15 Hold cells after the tree, global and detailed routing
-==================================================
+==========================================================
 
 R15 starts from the balanced tree of R14 (``4_1_tree.odb``, four threads) on
 the repaired placement of R13 (frozen RTL, commit 831ba2e), and runs the
