@@ -209,7 +209,7 @@ The routed picture (``make image-final``, scaled down) is
 1.6d) was started at 07:45 on R16's final database and GDS. It runs its
 static timing one mode and corner at a time on one thread, about 12 minutes
 each, and holds the later ones back while its heavier checks run (crossings
-alone took 136 minutes). It had not ended when the results were taken at hand-in (10:07): the checks macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet, and of the nine timing runs capture/SS and shift/SS had not run. The verdicts it had printed:
+alone took 136 minutes). It had not ended when the results were taken at hand-in (10:31): the checks macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet, and of the nine timing runs shift/SS had not ended. The verdicts it had printed:
 
 .. code-block:: text
 
@@ -252,10 +252,10 @@ Mode     Corner  Setup (ps)  Hold (ps)   Slew pins    Cap pins
 func     SS      -432.9      -188.5      2,226        8
 func     TT      -155.3      -185.9      1,797        8
 func     FF      +4.1        -195.5      1,767        8
-capture  SS      not run     not run     not run      not run
+capture  SS      -432.9      -188.5      2,226        8
 capture  TT      -155.3      -185.9      1,797        8
 capture  FF      +4.1        -195.5      1,767        8
-shift    SS      not run     not run     not run      not run
+shift    SS      not ended   not ended   not ended    not ended
 shift    TT      +4422.7     -188.2      1,797        8
 shift    FF      +4543.1     -195.5      1,767        8
 =======  ======  ==========  ==========  ===========  =========
@@ -269,7 +269,7 @@ their minimum pulse width (61 pins at SS and 31 at FF in func, worst -151.6 ps a
 ``u_leg_best.g_table[0].entry_n[0][856]``), since the long leaves slow their
 clock edges. About 2,200 pins exceed the slew limit of 320 ps at SS and 8
 drivers their capacitance, on nets that routing lengthened with no repair
-after it. Capture mode at TT and FF equals func there, since both time the
+after it. Capture mode gives func's figures at every corner, since both time the
 same paths with scan_en low.
 
 7 Worst paths
