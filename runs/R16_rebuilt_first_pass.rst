@@ -209,7 +209,7 @@ The routed picture (``make image-final``, scaled down) is
 1.6d) was started at 07:45 on R16's final database and GDS. It runs its
 static timing one mode and corner at a time on one thread, about 12 minutes
 each, and holds the later ones back while its heavier checks run (crossings
-alone took 136 minutes). It had not ended when the results were taken at hand-in (10:31): the checks macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet, and of the nine timing runs shift/SS had not ended. The verdicts it had printed:
+alone took 136 minutes). It had not ended when the results were taken at hand-in (10:41): the checks macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet, (all nine timing runs had ended, and their reports are read in runs/R16, but the timing checks had not been judged). The verdicts it had printed:
 
 .. code-block:: text
 
@@ -255,7 +255,7 @@ func     FF      +4.1        -195.5      1,767        8
 capture  SS      -432.9      -188.5      2,226        8
 capture  TT      -155.3      -185.9      1,797        8
 capture  FF      +4.1        -195.5      1,767        8
-shift    SS      not ended   not ended   not ended    not ended
+shift    SS      +4193.0     -188.5      2,226        8
 shift    TT      +4422.7     -188.2      1,797        8
 shift    FF      +4543.1     -195.5      1,767        8
 =======  ======  ==========  ==========  ===========  =========

@@ -14,7 +14,7 @@ The picture shows the placed block of run R11 (`make image`, scaled down with Im
 
 The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. Run R16 rebuilt the first pass from an empty build folder with the flow of commit 2516556 (eight threads up to the global route, fourteen for the detailed route), and every stage up to the clock tree's repair gave R13's and R15's figures to the digit. As in R15 the detailed route is bounded to the router's first two iterations and leaves 21,536 violations, and the global route leaves an overflow of 161, so routing, DRC and LVS judge a dirty layout and the timing misses by far. The figures below come from run R16 (flow of commit 2516556, RTL of commit 831ba2e), except where a row names another run. `runs/README.rst` lists every run, and `runs/R16_rebuilt_first_pass.rst` has R16's record, with the worst setup and hold paths at SS and FF.
 
-`signoff run signoff/ipe.toml --record` ran on R16's final database and GDS (-j 12). It had not ended at hand-in (10:31 UTC, started 07:45): its static timing runs one mode and corner at a time and waits behind its heavier checks, and macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet (of the nine timing runs, shift/SS had not ended), so the run has not yet judged every check. Of what it judged: lock, design, size, structure, placement, equiv, rtl and crossings pass; bench, coverage, mutants and gatesim are open on the workload run (update interval); power and IR stop with an error because the workload run fails on the final netlist, so they give no figure; drc fails 12 rules and lvs 863 shorts, one of them VDD to VSS (the bounded detailed route); antenna, frozen and rebuilt are not applicable. Setup fails by 432.9 ps at SS in the func mode and is met by 4.1 ps at FF; hold fails by about 190 ps at every corner (section 6 of the record).
+`signoff run signoff/ipe.toml --record` ran on R16's final database and GDS (-j 12). It had not ended at hand-in (10:41 UTC, started 07:45): its static timing runs one mode and corner at a time and waits behind its heavier checks, and macros, grid, routing, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals, faults, record had no verdict yet (all nine timing runs had ended, and their reports are read in runs/R16, but the timing checks had not been judged), so the run has not yet judged every check. Of what it judged: lock, design, size, structure, placement, equiv, rtl and crossings pass; bench, coverage, mutants and gatesim are open on the workload run (update interval); power and IR stop with an error because the workload run fails on the final netlist, so they give no figure; drc fails 12 rules and lvs 863 shorts, one of them VDD to VSS (the bounded detailed route); antenna, frozen and rebuilt are not applicable. Setup fails by 432.9 ps at SS in the func mode and is met by 4.1 ps at FF; hold fails by about 190 ps at every corner (section 6 of the record).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -40,7 +40,7 @@ The block is **not signed off**. The RTL is frozen at commit 831ba2e (specificat
 | Hold after the clock tree (estimated parasitics) | 0 ps | +10.8 ps at SS, -4.7 ps at FF after 33,733 hold cells and the resizer | R16 (as R15) | open |
 | Global-route overflow | 0 | 161 (M2 5, M3 1, M4 15, M5 59, M6 26, M7 55) after 20 extra iterations, all in one spot at x 350 to 450 um | R16 | open |
 | Detailed-route violations | 0 | 21,536 after the router's first two iterations (bounded) | R16 | open |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | func: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; capture: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; shift: SS not ended; FF setup +4543.1, hold -195.5 (ps, signoff timing reports) | R16, signoff | open |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | func: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; capture: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; shift: SS setup +4193.0, hold -188.5; FF setup +4543.1, hold -195.5 (ps, signoff timing reports) | R16, signoff | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R16, signoff | open |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 228 cells in the final GDS) | R16, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R16, `scripts/track_share.tcl` | met |
