@@ -865,8 +865,9 @@ first synthesis.
 The hub (ingress, egress, configuration, walker, implied-in table and the four
 fan-out banks) lies at the middle of the long axis. It sits under the leg link
 pins on the north edge and over the strategy link pins on the south edge. Lanes
-0 to 2 lie to the west and lanes 3 to 5 to the east, each in a slice 85 um wide.
-The six slices take 510 um and the hub the remaining 67 um.
+0 to 2 lie to the west and lanes 3 to 5 to the east, each in a slice 86.98 um
+wide. The six slices take 521.88 um of the core's 686.88 um and the hub the
+remaining 165 um.
 
 Each macro stands upright with its pin edge facing east or west, flush with
 the north or south core edge. A macro with a 256-bit word (523 or 525 pins)
@@ -887,7 +888,7 @@ Channel of the leg copy           north  26.72 to 46.72  20
 Leg copy, pins west               north  46.72 to 79.97  33.25
 Strategy book, pins east          south  13.47 to 46.72  33.25
 Channel of the strategy book      south  46.72 to 66.72  20
-Free to the next slice            north  79.97 to 85     5.03
+Free to the next slice            north  79.97 to 86.98  7.01
 ================================  =====  ==============  =====
 
 The two north channels lie side by side over the strategy book, whose pins
@@ -896,11 +897,21 @@ memory in x, where the 18 um gap allows it.
 
 In the hub, the fan-out banks stand back to back in two pairs, one on the north
 edge and one on the south edge. Each pair takes 10 + 2 × 16.72 + 10 = 53.4 um
-with its channels, which leaves about 13 um of the hub's 67 um beside the
-banks. The hub's logic is estimated at about 4,600 um² against about 5,200 um²
-free in its column outside the banks and their channels, while a lane slice is
-estimated at about a quarter full. The placer is therefore expected to spread
-hub logic into the inner slices, which the flat block allows.
+with its channels, which leaves about 112 um of the hub's 165 um beside the
+banks.
+
+The first floorplan gave the hub 67 um and the slices the rest of the core
+(103.31 um each, once the outline of section 9.1 had grown from 577 to
+686.88 um), on an estimate of about 4,600 um² of hub logic that the placer
+would spread into the inner slices. The frozen netlist puts 18,490 of its
+37,939 flip-flops in the hub's units, 13,153 of them in the implied-in table.
+The table then covered the inner slices, and lane 3's leg-copy read data
+crossed it in the one congested spot of the global route, where the clock
+leaves of the table's gates were routed round the congestion and lost up to
+242 ps (runs R15 to R17). With the slices at about their planned 85 um and the
+hub at 165 um, the same netlist placed and routed globally with no overflow,
+and no clock wire lost more than 70 ps (run R18). This is the floorplan
+adopted.
 
 The long buses run on M2 and M4 in the free band between the rows and on M6 over
 the macros. The pins are placed by edge as below.
@@ -914,9 +925,10 @@ West   37    ``clk_core``, ``clk_scan``, ``rst_n``, ``scan_mode``, ``scan_en``,
              ``scan_in``, ``scan_out``
 =====  ====  =====================================================================
 
-The 324 pins of each link fit in the hub's 67 um at a pitch of about 0.2 um.
-This is the first floorplan. It is judged at global placement and global route
-by the congestion map and by the timing of the transport stages.
+The 324 pins of each link are spread across the hub at a pitch of ten
+vertical tracks (0.48 um), about 156 um in all. The floorplan is judged at
+global placement and global route by the congestion map and by the timing of
+the transport stages.
 
 
 10 Power grid

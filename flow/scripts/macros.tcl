@@ -18,7 +18,12 @@ set channel(fakeram7_256x256) 20.0
 set channel(fakeram7_64x256)  20.0
 set channel(fakeram_256x64)   10.0
 set book_clearance            16.0
-set hub_width                 67.0
+# The hub holds half the registers (the implied-in table alone 13,153 of
+# 37,939 flip-flops), so it takes what the slices leave at about the planned
+# 85 um each. At 67 um the table spread over the inner slices, and lane 3's
+# leg-copy read data crossed it in the one congested spot of the global
+# route (runs R15 to R17; specification, section 9.2).
+set hub_width                 165.0
 set lane_count                6
 
 # ------------------------------------------------------------------------------
