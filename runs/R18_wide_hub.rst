@@ -133,12 +133,43 @@ egress queue (``u_strat_tx.g_queue[5].held[1]``) to the output register
 egress queue into lane 3 (``g_lane[3].u_lane.wb_bid_n[28]``), and the
 global route's repair, left out here, is where it is mended.
 
-6 Verdict
+6 Repair after the global route
+===============================
+
+The same stage again with its repair (``make groute GRT_REPAIR=1``, six
+threads, at a lower priority beside R17's signoff checks): the global route
+of the tree database gives the figures of section 5 again to the digit, then
+``repair_design`` mends 38 slew misses with 73 buffers, and the bounded
+setup repair (150 iterations, a tenth of the endpoints) ends at:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1539 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 153 out of 1539 (10.00%) violating endpoints...
+       final |       6 |    3502 |       82 |      4 |    26 |    +0.0% | -108.939 |  -210003.8 |   -23404.1 |   1103 | _251342_/ENA
+   [INFO RSZ-0051] Resized 3502 instances: 56 up, 0 up match, 0 down, 3446 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1209 endpoints with hold violations.
+
+The columns after the area are the worst slack and the resizer's two
+totals, StTNS and EnTNS, in ps, and the violating endpoints. Setup at SS
+thus stands at -108.9 ps (EnTNS -23.4 ns, from -56.8 ns of total negative
+slack before the repair) on the global route's parasitics, and
+its worst endpoints are again the clock-gate enables (``_251342_/ENA``),
+whose gates' clock pins lead the launching registers; everything else is
+within reach of the repair. The hold repair of the 1,209 endpoints had
+reached -2.2 ps (``g_lane[1].u_lane.a_pass[29]`` scan input) after 400
+iterations and was still running when the session's results were taken,
+so this variant has no saved database and no report yet.
+
+7 Verdict
 =========
 
 The wide hub is adopted (specification, section 9.2). The global route is
 clean and the clock leaves keep their estimated delays, which were the
 causes of R16's skew, hold and pulse-width misses. Setup at SS still misses
-by 164 ps at the global route, so by the flow's rule the detailed route
-waits for the repair after the global route (``GRT_REPAIR=1``), which R15
-had left out for its time on a congested route.
+by 109 ps after the repair on the global route's parasitics, on the
+clock-gate enables, so by the flow's rule the detailed route waits for
+those: the next pass takes the gates' clock-pin lead first, then routes
+with the repair after the global route (``GRT_REPAIR=1``) and an unbounded
+detailed route.

@@ -13,9 +13,12 @@ with ideal clocks up to the repair stage and propagated ones from the clock
 tree on, and without extracted parasitics before the final stage; R15's
 slack and hold are those of its global route, before detailed routing; R16's
 are those of its final stage, with extracted parasitics and the flow's
-constraints (its signoff run's figures are in its record); R18's are those
+constraints (its signoff run's figures are in its record), and so are
+R17's; R18's are those
 of its global route, on the hub of 165 um. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+figures of the last run that recorded them (R17's runs of their own).
 
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC     Area (um2)
@@ -36,6 +39,7 @@ R13    831ba2e           clock tree           159,015    -306.5    -45,285      
 R14    831ba2e           clock tree only      159,015    -323.0    -61,924        -108.4                    56,520
 R15    831ba2e           signoff, partial     159,015    -330.7    -137,065       -212.4  162       21,265  56,520
 R16    831ba2e           signoff, partial     159,015    -486.1    -171,070       -192.8  161       21,536  56,520
+R17    831ba2e           signoff, partial     159,015    -550.2    -189,437       -276.0  152       21,943  56,520
 R18    831ba2e           global route         159,015    -163.7    -56,764        -4.3    0                 56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 

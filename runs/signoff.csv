@@ -1,0 +1,3 @@
+name,figure,value
+ipe,bench_idle_latency_cycles,13
+ipe,synth_cells,158993
