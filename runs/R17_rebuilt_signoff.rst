@@ -165,7 +165,13 @@ memory fits: it counts 60 times the database's size for itself and 22 times
 for each such step, against four fifths of the machine's memory. R17's final
 database has 700 MB, so the estimate alone exceeds the machine's 48 GB and
 every step on the database runs by itself, one after the other; the nine
-timing sessions then take about two hours on their own. R17 therefore ran
+timing sessions then take about two hours on their own. Most of the
+database is filler: of its 1,764,639 instances 1,542,058 are the plain
+fillers that the final stage places (``FILLER`` and ``FILLERxp5``; the
+routed database before them has 359 MB). Decap cells of several sites,
+placed before the detailed route where their M1 can still be routed round,
+would take most of that space in far fewer instances; that is left for the
+next pass. R17 therefore ran
 the checks in runs of their own (``--only``, each with ``--record`` and its
 own ``--out``), side by side, as far as the session allowed:
 

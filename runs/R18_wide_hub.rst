@@ -157,10 +157,22 @@ thus stands at -108.9 ps (EnTNS -23.4 ns, from -56.8 ns of total negative
 slack before the repair) on the global route's parasitics, and
 its worst endpoints are again the clock-gate enables (``_251342_/ENA``),
 whose gates' clock pins lead the launching registers; everything else is
-within reach of the repair. The hold repair of the 1,209 endpoints had
-reached -2.2 ps (``g_lane[1].u_lane.a_pass[29]`` scan input) after 400
-iterations and was still running when the session's results were taken,
-so this variant has no saved database and no report yet.
+within reach of the repair. The hold repair (10 ps margin) started at
+-17.1 ps with a total of -493.6 ps over the 1,209 endpoints, reached -2.2 ps
+with a total of -29.7 ps after 80 iterations and 139 buffers, and from
+there kept adding buffers while one endpoint, the scan input of
+``g_lane[1].u_lane.a_pass[29]``, stayed at -2.2 ps; it was stopped by hand
+after 850 iterations and 795 buffers. This variant therefore has no saved
+database and no report, and the stage needs a bound on the hold repair
+before ``GRT_REPAIR=1`` becomes the default.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 1209 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -17.098 | -493.584 | g_lane[2].u_lane.walk_triple[30]$_DFF_P_/SI
+          80 |       0 |     139 |            0 |    +0.0% |  -2.206 | -29.741 | g_lane[1].u_lane.a_pass[29]$_DFF_P_/SI
+         850 |       0 |     795 |            0 |    +0.1% |  -2.206 |  -2.206 | g_lane[1].u_lane.a_pass[29]$_DFF_P_/SI
 
 7 Verdict
 =========
