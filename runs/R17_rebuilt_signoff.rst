@@ -196,23 +196,64 @@ own ``--out``), side by side, as far as the session allowed:
    PASS  placement    4 of 4 items passed, 1170 s
    PASS  grid         7 of 7 items passed, 1612 s
    PASS  macros       15 of 15 items passed, 2858 s
+   FAIL  routing      4 of 45 items passed, 6123 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        0 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       4 figures were written to runs/signoff.csv, not compared
+   figures: die_area_um2=1.1944e+05 core_area_um2=1.1573e+05 cell_area_um2=32426 wire_length_um=2.1733e+06
 
 The routing check tries each strip of the die at three tile sizes (17, 21.3
-and 13.1 um), since a marker that shows at every size is a true one; on this
-database each size takes about half an hour, and the check was still
-running at hand-in. Levels, goals, faults and record come after it in that
-run. The timing checks were not started: alone they take about two hours
-here, which did not fit beside the rebuild. DRC, LVS, gatesim, rtl,
-crossings, power and IR were judged on R16's database only (runs/R16,
-section 6), and the project's own checks of section 5 stand in for none of
-them.
+and 13.1 um) and keeps a marker that shows at every size; each size took
+about half an hour here. It passes the die outline, the top layers and
+opens (none of 209,483 signal nets), and fails 20,106 rule markers in 41
+rule and layer items (most: end-of-line keep-out on M2, 6,984; corner
+spacing on M3, 3,305; metal spacing on M3, 1,379; shorts on M2, 905) and
+1,425 shorts between nets, as the bounded detailed route left them (21,943
+router violations). ``signoff/pending`` lists it as ``ipe:routing``.
+
+Goals can only take figures from the same run, so they were run once more
+with the bench beside them:
+
+.. code-block:: text
+
+   signoff run signoff/ipe.toml -j 3 --only bench,goals,levels,faults --record --out build/signoff-goals
+   OPEN  bench        15 of 16 items passed, 134 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        1 of 3 items passed, 0 s
+           error bench_fanout_per_update: this run measured no figure bench_fanout_per_update; it has bench_idle_latency_cycles, bench_max_idle_latency_cycles, bench_min_idle_latency_cycles, rtl_simulation_s
+           error bench_update_interval_cycles: this run measured no figure bench_update_interval_cycles; ...
+   N/A   faults       no [[fault]] is listed for this run
+
+The idle-latency goal passes (13 against at most 14 cycles); the update
+interval and the fan-out come from the workload run, which fails its
+update-interval check, and signoff takes no figure from a failing run, so
+those two goals give an error, listed under ``ipe:goals:*``.
+
+The timing checks were not started: alone they take about two hours here,
+which did not fit beside the rebuild. DRC, LVS, gatesim, rtl, crossings,
+power and IR were judged on R16's database only (runs/R16, section 6), and
+the project's own checks of section 5 stand in for none of them. The layout
+self-test ran again on R17's stage databases (two threads), every case as
+expected:
+
+.. code-block:: text
+
+   SELFTEST track_share 2_3_pdn.odb expected pass: ok
+   SELFTEST track_share bad_grid.odb expected fail: ok
+   SELFTEST check_floorplan 3_3_place.odb expected pass: ok
+   SELFTEST check_floorplan bad_floorplan.odb expected fail: ok
+   SELFTEST check_floorplan bad_chain.odb expected fail: ok
+   SELFTEST clock_skew bad_clock.odb expected fail: ok
+   SELFTEST scan_shift 6_final.v expected fail: ok
 
 7 Verdict
 =========
 
 R17 confirms R16's first pass and its misses, and it judged on a final
-database, for the first time, the grid and macros checks (both pass).
-Routing, levels, goals, faults, the eight timing checks and record are the
-checks that no run has judged yet. The congestion that causes the clock
+database, for the first time, grid and macros (both pass), routing (fail),
+goals (error on the workload run), levels and faults (not applicable). The
+eight timing checks are the only ones that no run has judged, and the
+record has been written but never compared. The congestion that causes the clock
 skew, the hold misses and much of the setup loss is removed by the wider hub
 of run R18, which the next pass builds on.

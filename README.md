@@ -14,7 +14,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. Two runs carry the figures below. Run R17 built the first pass again from an empty build folder with the flow of commit 9a3ff2c, on the first floorplan (hub of 67 um), eight threads up to the global route and fourteen for the detailed route; it repeats R16 up to the tree's repair (total slack 1 ps apart) and then spreads from it by some tens of picoseconds. Its global route leaves an overflow of 152 in one spot east of the hub and its detailed route, bounded to the router's first two iterations, 21,943 violations, so routing, DRC and LVS judge a dirty layout and the timing misses by far. Run R18 (commit 764acf9) widened the hub to 165 um, since the hub's units hold half the flip-flops: the same netlist then routes globally with no overflow and no clock wire loses more than 70 ps, against 226 ps on the first floorplan, and setup at SS at the global route goes from -502.3 to -163.7 ps. That floorplan is adopted; R18 stops at the global route, so the final and signoff figures below are still the first floorplan's. The figures come from R17 unless a row names another run; `runs/README.rst` lists every run, and `runs/R16_rebuilt_first_pass.rst`, `runs/R17_rebuilt_signoff.rst` and `runs/R18_wide_hub.rst` hold the records, with the worst setup and hold paths at SS and FF in R16's.
 
-No whole `signoff run signoff/ipe.toml` has ended yet. R16's run (signoff 1.6d, -j 12, started on R16's final database) was stopped at hand-in after it had judged lock, design, size, structure, placement, equiv, rtl and crossings (pass), bench, coverage, mutants and gatesim (open on the workload run's update interval), power and IR (error: the workload run fails on the final netlist, so no activity and no figure), drc (12 rules in 252 of 1,260 sampled windows) and lvs (863 shorts, one of them VDD to VSS), with antenna, frozen and rebuilt not applicable. The signoff command lets a step on the database run beside another only while its memory estimate fits, and counts 60 times the database's size for itself: with a final database of 700 MB every such step runs alone, so its nine timing sessions take about two hours and a whole run over three. On R17's final database, runs of their own (`--only`, `--record`, side by side) judged lock, design, size, structure, equiv, placement, grid and macros (pass), and bench, coverage and mutants (open, as on R16); routing was still running at hand-in, and levels, goals, faults, the timing checks (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) and record have still never been judged (runs/R17, section 6). The signoff timing figures below are R16's nine timing sessions, read from their reports: setup fails by 432.9 ps at SS in the func mode and is met by 4.1 ps at FF; hold fails by about 190 ps at every corner. R17's own final report with the flow's constraints gives setup -550.2 ps at SS and -122.2 ps at FF, hold -276.0 and -197.1 ps.
+No whole `signoff run signoff/ipe.toml` has ended yet. R16's run (signoff 1.6d, -j 12, started on R16's final database) was stopped at hand-in after it had judged lock, design, size, structure, placement, equiv, rtl and crossings (pass), bench, coverage, mutants and gatesim (open on the workload run's update interval), power and IR (error: the workload run fails on the final netlist, so no activity and no figure), drc (12 rules in 252 of 1,260 sampled windows) and lvs (863 shorts, one of them VDD to VSS), with antenna, frozen and rebuilt not applicable. The signoff command lets a step on the database run beside another only while its memory estimate fits, and counts 60 times the database's size for itself: with a final database of 700 MB every such step runs alone, so its nine timing sessions take about two hours and a whole run over three. On R17's final database, runs of their own (`--only`, `--record`, side by side) judged lock, design, size, structure, equiv, placement, grid and macros (pass), bench, coverage and mutants (open, as on R16), routing (fail, open in `signoff/pending`: 20,106 rule markers in 41 rule and layer items and 1,425 shorts, no open, from the bounded detailed route), goals (error, open: the failing workload run gives no figure for the update-interval and fan-out goals), and levels and faults (not applicable). The eight timing checks (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) have never been judged, and record was only written (runs/R17, section 6). The signoff timing figures below are R16's nine timing sessions, read from their reports: setup fails by 432.9 ps at SS in the func mode and is met by 4.1 ps at FF; hold fails by about 190 ps at every corner. R17's own final report with the flow's constraints gives setup -550.2 ps at SS and -122.2 ps at FF, hold -276.0 and -197.1 ps.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ No whole `signoff run signoff/ipe.toml` has ended yet. R16's run (signoff 1.6d, 
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -109.9 ps (TNS -35.7 ns) after the bounded repair; on the hub of 165 um -123.8 ps (TNS -10.3 ns, R18) | R17 (as R16) | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +10.8 ps at SS, -4.7 ps at FF after 33,733 hold cells and the resizer; on the hub of 165 um +12.4 and +4.1 ps after 31,834 hold cells (R18) | R17 (as R16) | open |
 | Global-route overflow | 0 | 152 (M2 8, M3 1, M4 16, M5 56, M6 26, M7 45) after 20 extra iterations, all in one spot at x 350 to 450 um, on the first floorplan; 0 on the hub of 165 um (R18) | R17, R18 | met on the adopted floorplan (R18) |
-| Detailed-route violations | 0 | 21,943 after the router's first two iterations (bounded; R16: 21,536) | R17 | open |
+| Detailed-route violations | 0 | 21,943 after the router's first two iterations (bounded; R16: 21,536); the signoff routing check finds 20,106 rule markers and 1,425 shorts, no open | R17, signoff | open |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | func: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; capture: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; shift: SS setup +4193.0, hold -188.5; FF setup +4543.1, hold -195.5 (ps, signoff timing reports of R16); R17 with the flow's constraints: SS setup -550.2, hold -276.0; FF setup -122.2, hold -197.1 (`reports/6_final.rpt`) | R16, signoff; R17, flow | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R16, signoff | open |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 228 cells in the final GDS) | R17, `scripts/check_gds_layers.py` | met |
