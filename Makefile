@@ -203,7 +203,8 @@ clean:
 # Timing repair after placement
 # ------------------------------------------------------------------------------
 
-.PHONY: repair cts groute route final gds views power-sources signoff scan-shift selftest-layout selftest
+.PHONY: repair cts groute route final gds views power-sources signoff scan-shift selftest-layout selftest \
+        worst-paths
 
 repair: $(BUILD_DIR)/3_4_repair.odb
 
@@ -230,14 +231,18 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_tree.odb $(call stamp,flow/scripts/cts_
 
 groute: $(BUILD_DIR)/5_1_grt.odb
 
-# The first pass through routing is bounded so that it ends within a working
-# day: no repair on the global route's parasitics (GRT_REPAIR=0, its
-# repair_design alone took over 18 minutes in R15) and the detailed router's
-# first two iterations only (DROUTE_END_ITER=1). Empty values lift the bounds.
-# The detailed route runs on a thread count of its own, pinned like THREADS.
+# No repair on the global route's parasitics by default (GRT_REPAIR=0): its
+# repair_design alone took over 18 minutes in R15, and its hold repair is not
+# bounded by -max_iterations (R19 stopped it after 930 iterations on one
+# endpoint). The detailed router runs to its own end (DROUTE_END_ITER empty):
+# on the hub of 165 um it reached no violation in 2 h 2 min on 10 threads
+# (R19); DROUTE_END_ITER=1 keeps the first two iterations only, as the first
+# pass did on the first floorplan. The detailed route runs on a thread count
+# of its own, pinned like THREADS, and kept at 10 so that its 24 GB fit
+# beside a signoff run.
 GRT_REPAIR      ?= 0
-DROUTE_END_ITER ?= 1
-ROUTE_THREADS   ?= 14
+DROUTE_END_ITER ?=
+ROUTE_THREADS   ?= 10
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl flow/scripts/clock_wires.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
@@ -332,11 +337,17 @@ signoff:
 	$(FINAL_CHECK) scripts/clock_skew.tcl 2>&1 | tee $(LOG_DIR)/clock_skew.log || status=1; \
 	$(FINAL_CHECK) scripts/track_share.tcl 2>&1 | tee $(LOG_DIR)/track_share.log || status=1; \
 	$(FINAL_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_final.log || status=1; \
+	$(FINAL_CHECK) scripts/worst_paths.tcl 2>&1 | tee $(LOG_DIR)/worst_paths.log || status=1; \
 	scripts/xcheck.sh --out build/xcheck || status=1; \
 	$(PYTHON_EXE) scripts/scan_shift.py $(BUILD_DIR)/6_final.v --out $(BUILD_DIR)/scan_shift \
 	  --threads $(SIGNOFF_THREADS) 2>&1 | tee $(LOG_DIR)/scan_shift.log || status=1; \
 	THREADS=$(SIGNOFF_THREADS) scripts/selftest_layout.sh 2>&1 | tee $(LOG_DIR)/selftest_layout.log || status=1; \
 	exit $$status
+
+# The worst setup and hold path at SS and FF of the final database, which the
+# run records quote
+worst-paths: $(BUILD_DIR)/6_final.odb
+	$(OPENROAD) scripts/worst_paths.tcl 2>&1 | tee $(LOG_DIR)/worst_paths.log
 
 # The scan shift of the final netlist, and the layout checks on damaged
 # copies of the stage databases, each of which must fail.

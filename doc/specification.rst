@@ -971,6 +971,11 @@ Total               3.0%
 M6 and M7 also carry the long buses, so the grid's share of their tracks is
 held near 30%. The share is measured and reported with the IR analysis.
 
+Before the detailed route the rows are filled with the kit's decap cells, the
+widest first, and with plain fillers where a gap is narrower than the
+smallest decap (4 sites), so that the router sees the decaps' M1 and no fill
+is added over finished wires (run R19: 192,175 decaps and 122,722 fillers).
+
 
 11 Timing budget
 ================

@@ -247,13 +247,79 @@ expected:
    SELFTEST clock_skew bad_clock.odb expected fail: ok
    SELFTEST scan_shift 6_final.v expected fail: ok
 
-7 Verdict
+7 Whole signoff run
+===================
+
+One whole run then judged R17's final database and GDS from the build
+cache, on twelve cores and with ``--record``, beside R19's detailed route:
+
+.. code-block:: text
+
+   signoff run signoff/ipe.toml -j 12 --record --out build/signoff-full
+   signoff 1.6d: ipe (block, asap7); logs in /var/cache/ipe-build/signoff-full
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 107 s
+   PASS  size         2 of 2 items passed, 108 s
+   OPEN  bench        15 of 16 items passed, 146 s
+   OPEN  coverage     1 of 2 items passed, 149 s
+   PASS  structure    7 of 7 items passed, 187 s
+   N/A   antenna      the kit has no antenna rules
+   OPEN  mutants      0 of 1 items passed, 438 s
+   PASS  equiv        6 of 6 items passed, 520 s
+   OPEN  gatesim      22 of 24 items passed, 972 s
+   PASS  grid         7 of 7 items passed, 1156 s
+   PASS  rtl          6 of 6 items passed, 2562 s
+   OPEN  drc          3 of 17 items passed, 3569 s
+   OPEN  lvs          6 of 7 items passed, 6058 s
+   PASS  placement    4 of 4 items passed, 7931 s
+   OPEN  power        0 of 1 items passed, 9424 s
+   OPEN  ir           0 of 1 items passed, 9424 s
+   PASS  crossings    4 of 4 items passed, 9607 s
+   FAIL  electrical   0 of 19 items passed, 10550 s
+   PASS  parasitics   3 of 3 items passed, 10556 s
+   FAIL  slack        33 of 54 items passed, 10578 s
+   PASS  corners      14 of 14 items passed, 10578 s
+   (still running at the commit of this record: the constraint audits, macros,
+   routing, levels, goals, faults and record)
+
+The nine timing sessions (three modes, SS, TT and FF) ran one after the
+other, 13 to 20 minutes each, and then one constraint audit for each mode at
+SS, about 75 minutes each. Corners and parasitics pass. Slack fails:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.49884 ns (at least 0), u_leg_best.g_queue[5].read_select[0]$_SDFFE_PP1P_/QN to response_beat[3]$_SDFF_PN0_/D; 1422 of 79924 endpoints miss, by 155.7 ns in all
+   fail hold/func/SS: -0.26677 ns (at least 0), u_leg_best.g_table[0].entry_n[1][492]$_DFF_P_/QN to u_leg_best.g_table[0].entry_n[0][563]$_DFF_P_/SI; 1219 of 79924 endpoints miss, by 49.73 ns in all
+   fail pulse_width/func/SS: -0.12607 ns (at least 0), u_leg_best.g_table[0].entry_n[0][1490]$_DFF_P_/CLK; 63 of 37939 endpoints miss, by 3.457 ns in all
+   fail setup/func/TT: -0.22732 ns (at least 0), ...; 166 of 79924 endpoints miss, by 20.81 ns in all
+   fail setup/func/FF: -0.077466 ns (at least 0), ...; 65 of 79924 endpoints miss, by 2.099 ns in all
+   fail hold/func/FF: -0.1854 ns (at least 0), u_leg_best.g_table[0].entry_n[1][1668]$_DFF_P_/QN to u_leg_best.g_table[0].entry_n[0][1455]$_DFF_P_/SI; 4397 of 79924 endpoints miss, by 159.4 ns in all
+
+The capture mode repeats func, and shift passes setup and misses hold as
+func does. The worst setup path crosses three wires of 184 to 245 ps (nets
+of 46 to 50 fF that the global route led round its overflow); the minimum
+pulse width fails at the implied-in table's clock pins, whose slow edges at
+the end of the long leaves of section 2 raise the width they need (0.648 ns
+low against 0.522 ns). Electrical fails in every mode and corner: 2,293 pins
+above the slew limit of 320 ps at SS (1,824 at TT, 1,801 at FF; worst
+768.8 ps at ``_177045_/C``) and 10 to 11 drivers above their capacitance
+limit (worst ``_212880_/Y``, 49.9 fF against 23.04 fF). DRC now fails 14
+rules in the 252 sampled windows (R16: 12), most at x 424 to 435 um and y 86
+to 96 um, and LVS 943 shorts, among them VDD and VSS to signal nets (R16:
+863). Bench, coverage, mutants, gatesim, power and IR stay open on the
+workload run's update interval. Each miss stands in ``signoff/pending``
+(``ipe:slack``, ``ipe:electrical``, ``ipe:drc``, ``ipe:lvs:shorts`` and the
+workload rows).
+
+8 Verdict
 =========
 
 R17 confirms R16's first pass and its misses, and it judged on a final
 database, for the first time, grid and macros (both pass), routing (fail),
-goals (error on the workload run), levels and faults (not applicable). The
-eight timing checks are the only ones that no run has judged, and the
-record has been written but never compared. The congestion that causes the clock
-skew, the hold misses and much of the setup loss is removed by the wider hub
-of run R18, which the next pass builds on.
+goals (error on the workload run), levels and faults (not applicable), and
+its whole signoff run (section 7) judged the timing checks corners and
+parasitics (pass), slack and electrical (fail). The congestion that causes
+the clock skew, the hold misses and much of the setup loss is removed by the
+wider hub of run R18, which run R19 takes to GDS.

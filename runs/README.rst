@@ -14,11 +14,12 @@ tree on, and without extracted parasitics before the final stage; R15's
 slack and hold are those of its global route, before detailed routing; R16's
 are those of its final stage, with extracted parasitics and the flow's
 constraints (its signoff run's figures are in its record), and so are
-R17's; R18's are those
+R17's and R19's; R18's are those
 of its global route, on the hub of 165 um. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them (R17's runs of their own).
+figures of the last run that recorded them (the whole signoff run on R17's
+final database). R19's DRC count is the detailed router's own.
 
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC     Area (um2)
@@ -41,6 +42,7 @@ R15    831ba2e           signoff, partial     159,015    -330.7    -137,065     
 R16    831ba2e           signoff, partial     159,015    -486.1    -171,070       -192.8  161       21,536  56,520
 R17    831ba2e           signoff, partial     159,015    -550.2    -189,437       -276.0  152       21,943  56,520
 R18    831ba2e           global route         159,015    -163.7    -56,764        -4.3    0                 56,520
+R19    831ba2e           final, GDS           159,015    -179.4    -50,353        -8.6    0         0       56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.

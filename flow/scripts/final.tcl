@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 # Fill
 # ------------------------------------------------------------------------------
 
+# The rows are filled with decap cells and fillers before the detailed route
+# (detail_route.tcl), so this fill only closes gaps that a later edit opened.
 # Plain fillers only, in every threshold flavour, since the filler takes the
 # implant of its neighbours. The decap cells carry M1 inside the cell, which
 # can break spacing to the router's pin patches once the wires are in.

@@ -4,17 +4,21 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R16">
+<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R19">
 
-The second picture shows the routed block of run R16 (`make image-final`, scaled down), a first pass on the first floorplan (hub of 67 um) with a bounded detailed route.
+The second picture shows the routed block of run R19 (`make image-final`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um, after a detailed route that ended with no violation.
 
 The first picture shows the placed block of run R18 (`make image`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um: lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. Two runs carry the figures below. Run R17 built the first pass again from an empty build folder with the flow of commit 9a3ff2c, on the first floorplan (hub of 67 um), eight threads up to the global route and fourteen for the detailed route; it repeats R16 up to the tree's repair (total slack 1 ps apart) and then spreads from it by some tens of picoseconds. Its global route leaves an overflow of 152 in one spot east of the hub and its detailed route, bounded to the router's first two iterations, 21,943 violations, so routing, DRC and LVS judge a dirty layout and the timing misses by far. Run R18 (commit 764acf9) widened the hub to 165 um, since the hub's units hold half the flip-flops: the same netlist then routes globally with no overflow and no clock wire loses more than 70 ps, against 226 ps on the first floorplan, and setup at SS at the global route goes from -502.3 to -163.7 ps. That floorplan is adopted; R18 stops at the global route, so the final and signoff figures below are still the first floorplan's. The figures come from R17 unless a row names another run; `runs/README.rst` lists every run, and `runs/R16_rebuilt_first_pass.rst`, `runs/R17_rebuilt_signoff.rst` and `runs/R18_wide_hub.rst` hold the records, with the worst setup and hold paths at SS and FF in R16's.
+The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. Three runs carry the figures below; `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R19_decaps_full_route.rst` hold the records.
 
-No whole `signoff run signoff/ipe.toml` has ended yet. R16's run (signoff 1.6d, -j 12, started on R16's final database) was stopped at hand-in after it had judged lock, design, size, structure, placement, equiv, rtl and crossings (pass), bench, coverage, mutants and gatesim (open on the workload run's update interval), power and IR (error: the workload run fails on the final netlist, so no activity and no figure), drc (12 rules in 252 of 1,260 sampled windows) and lvs (863 shorts, one of them VDD to VSS), with antenna, frozen and rebuilt not applicable. The signoff command lets a step on the database run beside another only while its memory estimate fits, and counts 60 times the database's size for itself: with a final database of 700 MB every such step runs alone, so its nine timing sessions take about two hours and a whole run over three. On R17's final database, runs of their own (`--only`, `--record`, side by side) judged lock, design, size, structure, equiv, placement, grid and macros (pass), bench, coverage and mutants (open, as on R16), routing (fail, open in `signoff/pending`: 20,106 rule markers in 41 rule and layer items and 1,425 shorts, no open, from the bounded detailed route), goals (error, open: the failing workload run gives no figure for the update-interval and fan-out goals), and levels and faults (not applicable). The eight timing checks (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions) have never been judged, and record was only written (runs/R17, section 6). The signoff timing figures below are R16's nine timing sessions, read from their reports: setup fails by 432.9 ps at SS in the func mode and is met by 4.1 ps at FF; hold fails by about 190 ps at every corner. R17's own final report with the flow's constraints gives setup -550.2 ps at SS and -122.2 ps at FF, hold -276.0 and -197.1 ps.
+- Run R17 built the first pass again from an empty build folder with the flow of commit 9a3ff2c, on the first floorplan (hub of 67 um). Its global route leaves an overflow of 152 in one spot east of the hub and its detailed route, bounded to the router's first two iterations, 21,943 violations. The first whole `signoff run signoff/ipe.toml` (signoff 1.6d, -j 12, `--record`) judges R17's final database; its figures stand below under "R17, signoff".
+- Run R18 (commit 764acf9) widened the hub to 165 um, since the hub's units hold half the flip-flops: the same netlist then routes globally with no overflow and no clock wire loses more than 70 ps. That floorplan is adopted.
+- Run R19 takes R18's global route to GDS with the rows filled by decap cells before the route and the detailed router run to its own end: no router violation is left after 2 h 2 min on ten threads, and with extracted parasitics setup at SS is -179.4 ps (TNS -50.4 ns, R17 -550.2 ps and -189.4 ns), met at FF by 247.1 ps, and hold misses by 8.6 ps at SS and 23.6 ps at FF (R17 -276.0 and -197.1 ps). The final database has 534,305 instances and 413 MB (R17: 1,764,639 and 700 MB). Signoff's layout checks on R19 had not ended at the commit of these figures; no whole signoff run has judged R19.
+
+The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `runs/R17_rebuilt_signoff.rst`, section 7) had judged these checks at the commit of these figures: lock, design, size, structure, equiv, grid, rtl, placement, crossings, corners and parasitics pass; bench, coverage, mutants, gatesim, power and IR are open on the workload run's update interval; drc (14 rules in 252 of 1,260 sampled windows) and lvs (943 shorts, among them VDD and VSS to signal nets) are open in `signoff/pending`; slack and electrical fail, and stand in `signoff/pending` with their figures (`ipe:slack`, `ipe:electrical`); antenna, frozen and rebuilt are not applicable. Its constraint audits (clocks, sdc, constrained, exceptions), macros, routing, levels, goals, faults and record were still running. The signoff command lets a step on the database run beside another only while its memory estimate fits (60 times the database's size for itself): on R17's 700 MB database every such step runs alone, the nine timing sessions take about two and a half hours and the three constraint audits about 75 minutes each. R19's final database has 413 MB.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -34,26 +38,26 @@ No whole `signoff run signoff/ipe.toml` has ended yet. R16's run (signoff 1.6d, 
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
 | Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells | R17 (and R16), `scripts/scan_shift.py` | met |
-| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 375.9 ps at SS, 259.2 ps at FF on the final database with extracted parasitics (latest register 1,158.5 ps at SS against a mean of 833.1); R16: 365.6 and 334.1 ps | R17, `scripts/clock_skew.tcl` | open |
-| SRAM clock against the registers' mean (own bound) | within 40 ps | -29.4 ps at SS, +21.9 ps at FF on the final database (R16: -53.3 and -39.0 ps) | R17, `scripts/clock_skew.tcl` | met |
+| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 90.0 ps at SS, 81.7 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics (R17, first floorplan: 375.9 and 259.2 ps) | R19, `scripts/clock_skew.tcl` | met |
+| SRAM clock against the registers' mean (own bound) | within 40 ps | -27.4 ps at SS, +23.6 ps at FF on the final database (R17: -29.4 and +21.9 ps) | R19, `scripts/clock_skew.tcl` | met |
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -109.9 ps (TNS -35.7 ns) after the bounded repair; on the hub of 165 um -123.8 ps (TNS -10.3 ns, R18) | R17 (as R16) | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +10.8 ps at SS, -4.7 ps at FF after 33,733 hold cells and the resizer; on the hub of 165 um +12.4 and +4.1 ps after 31,834 hold cells (R18) | R17 (as R16) | open |
 | Global-route overflow | 0 | 152 (M2 8, M3 1, M4 16, M5 56, M6 26, M7 45) after 20 extra iterations, all in one spot at x 350 to 450 um, on the first floorplan; 0 on the hub of 165 um (R18) | R17, R18 | met on the adopted floorplan (R18) |
-| Detailed-route violations | 0 | 21,943 after the router's first two iterations (bounded; R16: 21,536); the signoff routing check finds 20,106 rule markers and 1,425 shorts, no open | R17, signoff | open |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | func: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; capture: SS setup -432.9, hold -188.5; FF setup +4.1, hold -195.5; shift: SS setup +4193.0, hold -188.5; FF setup +4543.1, hold -195.5 (ps, signoff timing reports of R16); R17 with the flow's constraints: SS setup -550.2, hold -276.0; FF setup -122.2, hold -197.1 (`reports/6_final.rpt`) | R16, signoff; R17, flow | open |
-| Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R16, signoff | open |
-| No shape or via above M7 in the final GDS | none | none (39 layers, 228 cells in the final GDS) | R17, `scripts/check_gds_layers.py` | met |
-| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R17, `scripts/track_share.tcl` | met |
-| SLVT share of cells | at most 28% | 15.86% of 208,383 cells (final netlist) | R17, `scripts/check_slvt.py` | met |
-| Slew and capacitance at SS (Liberty and SDC limits) | none above | about 2,200 pins above the 320 ps slew limit (2,226 in func at SS) and 8 drivers above their capacitance limit, on nets that routing lengthened, with no repair after the global route; 61 clock pins miss their minimum pulse width at SS | R16, signoff | open |
-| DRC (kit deck, sampled windows) | no class beyond a stock block's | 12 rules fail in 252 of 1,260 windows, most in the congested spot | R16, signoff | open |
-| LVS (metal and vias traced to the pins) | no short or open | 863 shorts, one of them VDD to VSS | R16, signoff | open |
+| Detailed-route violations | 0 | 0 by the router's own count after its ninth pass (2 h 2 min on ten threads) on the hub of 165 um; R17 (bounded to two iterations, first floorplan): 21,943, and the signoff routing check finds 20,106 rule markers and 1,425 shorts, no open | R19, flow; R17, signoff | open: signoff's routing check has not judged R19 |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | R19 (flow constraints, `reports/6_final.rpt`): SS setup -179.4 (TNS -50.4 ns), hold -8.6; FF setup +247.1, hold -23.6. R17 (whole signoff run): func and capture setup -498.8 at SS (1,422 endpoints), -227.3 at TT, -77.5 at FF; hold -266.8 at SS, -177.1 at TT, -185.4 at FF in every mode; minimum pulse width -126.1 at SS on the implied-in table's clock pins; shift setup met | R19, flow; R17, signoff | open |
+| Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R17, signoff | open |
+| No shape or via above M7 in the final GDS | none | none (39 layers, 240 cells in the final GDS) | R19, `scripts/check_gds_layers.py` | met |
+| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R19, `scripts/track_share.tcl` | met |
+| SLVT share of cells | at most 28% | 14.29% of 205,212 cells (final netlist); R17: 15.86% | R19, `scripts/check_slvt.py` | met |
+| Slew and capacitance (Liberty and SDC limits) | none above | R17 (whole signoff run): 2,293 pins above the 320 ps slew limit at SS (1,801 at FF) and 10 to 11 drivers above their capacitance limit, in every mode, on nets that routing round the overflow lengthened, with no repair after the global route. R19 (flow report at SS): 279 pins above the slew limit, worst on the clock multiplexer's inputs (743.5 ps), no driver above its capacitance limit | R17, signoff; R19, flow | open |
+| DRC (kit deck, sampled windows) | no class beyond a stock block's | 14 rules fail in 252 of 1,260 windows (M2 and M3 corner spacing, the M4 bend rule, spacing on M4 to M6, V1, V3 and V4), most in the congested spot of the first floorplan | R17, signoff | open |
+| LVS (metal and vias traced to the pins) | no short or open | 943 shorts, among them VDD and VSS to signal nets | R17, signoff | open |
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11).
 
-The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). The worst paths after the tree are the clock-gate enables: each gate's clock pin leads the launching register by about 245 ps at SS. Three attempts at them have failed: an unbounded repair (R13), and gate clones near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still puts two buffer levels below each clone and the launching registers are late leaves. After the tree, the hold misses (about 30,000 endpoints, most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67), which took the stage from over two hours to 43 minutes (R15). On the global route's parasitics setup falls to -416.9 ps and hold to -218.3 ps (R16), because the leaves of the implied-in table's clock gates, each about ten registers over 50 to 70 um, are routed round the one congested spot of the global route and lose up to 242 ps on a wire, against at most 76 ps on an estimate from placement or on a route of the clock nets alone (runs/R16, sections 2 and 3). The spot lies east of the first floorplan's hub of 67 um, over which the implied-in table spread; on the hub of 165 um (R18) the global route has no overflow and no clock wire loses more than 70 ps, setup at SS is -163.7 ps at the global route and -108.9 ps after the repair on its parasitics (on the clock-gate enables), and hold at FF -33.5 ps before that repair. The clock-gate enables, the repair after the global route and an unbounded detailed route are the next work.
+The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). The worst paths after the tree are the clock-gate enables: each gate's clock pin leads the launching register by about 245 ps at SS. Three attempts at them have failed: an unbounded repair (R13), and gate clones near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still puts two buffer levels below each clone and the launching registers are late leaves. After the tree, the hold misses (about 30,000 endpoints, most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67), which took the stage from over two hours to 43 minutes (R15). On the global route's parasitics setup falls to -416.9 ps and hold to -218.3 ps (R16), because the leaves of the implied-in table's clock gates, each about ten registers over 50 to 70 um, are routed round the one congested spot of the global route and lose up to 242 ps on a wire, against at most 76 ps on an estimate from placement or on a route of the clock nets alone (runs/R16, sections 2 and 3). The spot lies east of the first floorplan's hub of 67 um, over which the implied-in table spread; on the hub of 165 um (R18) the global route has no overflow and no clock wire loses more than 70 ps, setup at SS is -163.7 ps at the global route and -108.9 ps after the repair on its parasitics (on the clock-gate enables), and hold at FF -33.5 ps before that repair. Run R19 routed that global route to its end with no router violation: with extracted parasitics setup at SS is -179.4 ps and hold -8.6 ps at SS and -23.6 ps at FF. The clock-gate enables (-152.3 ps at SS in R19), a bound for the hold repair after the global route (`-max_iterations` does not bound it, R19, section 1) and signoff's judgement of R19 are the next work.
 
 The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. With the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test ran in one piece in R16, and every case gave its expected verdict; `scripts/check_floorplan.tcl` now passes chains and test enables through the hold cells, after it had failed every chain of R15's final database while the scan shift simulation of the same netlist passed.
 
