@@ -284,6 +284,13 @@ cache, on twelve cores and with ``--record``, beside R19's detailed route:
    (still running at the commit of this record: the constraint audits, macros,
    routing, levels, goals, faults and record)
 
+At the pace above (the shift mode's audit, then macros and the routing
+check, each alone, the routing check about an hour and a half) the run could
+not end before the session's end, which stops it. The four constraint checks
+(clocks, sdc, constrained, exceptions) have therefore never given a verdict;
+macros, routing, goals, levels and faults judged R17 in the runs of their own
+of section 6.
+
 The nine timing sessions (three modes, SS, TT and FF) ran one after the
 other, 13 to 20 minutes each, and then one constraint audit for each mode at
 SS, about 75 minutes each. Corners and parasitics pass. Slack fails:

@@ -155,7 +155,13 @@ ps at SS and 259.2 ps at FF): with no overflow no clock leaf is routed round
 a congested spot. The ``clock_skew`` row leaves ``signoff/pending``.
 
 The scan shift simulation of R19's final netlist (``scripts/scan_shift.py``,
-68,895 instances in the scan cone) had not ended at the commit of this record.
+two threads; the build of the scan cone took 1,374 s beside the other runs):
+
+.. code-block:: text
+
+   scan_shift: 205234 instances, 37939 scan flops, 68895 instances in the scan cone, 4556 shifts per chain
+   chain 15: 2371 flops, 2186 bits out, 0 wrong
+   SCAN PASS 16 chains of 2371 to 2372 flops, 4556 shifts
 
 6 Worst paths
 =============
@@ -225,9 +231,11 @@ at the registers (specification, section 11).
 
 ``signoff run signoff/ipe.toml -j 3 --only routing,drc,lvs --out
 build/signoff-r19-layout`` (no ``--record``) was started on R19's database
-and GDS beside the whole run on R17's; it had not ended at the commit of this
-record, so signoff has not yet judged R19, and neither have the timing
-checks. The signoff figures of the README stay R17's.
+and GDS beside the whole run on R17's. Twelve minutes in, the kernel's
+out-of-memory killer stopped it (its own process had 11.9 GB, beside the
+whole run's 18 GB, a timing audit's 6 GB and the scan shift's build), since
+it had been marked as the first to go. So signoff has not judged R19 yet,
+and the signoff figures of the README stay R17's.
 
 8 Verdict
 =========

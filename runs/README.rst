@@ -18,8 +18,9 @@ R17's and R19's; R18's are those
 of its global route, on the hub of 165 um. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them (the whole signoff run on R17's
-final database). R19's DRC count is the detailed router's own.
+figures of the last run that recorded them (R17's runs of their own; the
+whole run on R17's database writes it only at its end, which it did not
+reach). R19's DRC count is the detailed router's own.
 
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC     Area (um2)

@@ -18,7 +18,7 @@ The block is **not signed off**. The RTL is frozen at commit 831ba2e (specificat
 - Run R18 (commit 764acf9) widened the hub to 165 um, since the hub's units hold half the flip-flops: the same netlist then routes globally with no overflow and no clock wire loses more than 70 ps. That floorplan is adopted.
 - Run R19 takes R18's global route to GDS with the rows filled by decap cells before the route and the detailed router run to its own end: no router violation is left after 2 h 2 min on ten threads, and with extracted parasitics setup at SS is -179.4 ps (TNS -50.4 ns, R17 -550.2 ps and -189.4 ns), met at FF by 247.1 ps, and hold misses by 8.6 ps at SS and 23.6 ps at FF (R17 -276.0 and -197.1 ps). The final database has 534,305 instances and 413 MB (R17: 1,764,639 and 700 MB). Signoff's layout checks on R19 had not ended at the commit of these figures; no whole signoff run has judged R19.
 
-The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `runs/R17_rebuilt_signoff.rst`, section 7) had judged these checks at the commit of these figures: lock, design, size, structure, equiv, grid, rtl, placement, crossings, corners and parasitics pass; bench, coverage, mutants, gatesim, power and IR are open on the workload run's update interval; drc (14 rules in 252 of 1,260 sampled windows) and lvs (943 shorts, among them VDD and VSS to signal nets) are open in `signoff/pending`; slack and electrical fail, and stand in `signoff/pending` with their figures (`ipe:slack`, `ipe:electrical`); antenna, frozen and rebuilt are not applicable. Its constraint audits (clocks, sdc, constrained, exceptions), macros, routing, levels, goals, faults and record were still running. The signoff command lets a step on the database run beside another only while its memory estimate fits (60 times the database's size for itself): on R17's 700 MB database every such step runs alone, the nine timing sessions take about two and a half hours and the three constraint audits about 75 minutes each. R19's final database has 413 MB.
+The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `runs/R17_rebuilt_signoff.rst`, section 7) had judged these checks at the commit of these figures: lock, design, size, structure, equiv, grid, rtl, placement, crossings, corners and parasitics pass; bench, coverage, mutants, gatesim, power and IR are open on the workload run's update interval; drc (14 rules in 252 of 1,260 sampled windows) and lvs (943 shorts, among them VDD and VSS to signal nets) are open in `signoff/pending`; slack and electrical fail, and stand in `signoff/pending` with their figures (`ipe:slack`, `ipe:electrical`); antenna, frozen and rebuilt are not applicable. Its constraint audits (clocks, sdc, constrained, exceptions), macros, routing, levels, goals, faults and record were still running, and at its pace (the shift mode's audit, then macros and routing alone) it would not end before the session's end, which stops it; macros, routing, goals, levels and faults had judged R17 in runs of their own (`--only`), and the four constraint checks have never given a verdict. The signoff command lets a step on the database run beside another only while its memory estimate fits (60 times the database's size for itself): on R17's 700 MB database every such step runs alone, the nine timing sessions take about two and a half hours and the three constraint audits about 75 minutes each. R19's final database has 413 MB.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -37,7 +37,7 @@ The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `
 | Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -0.6 ps after the repair stage (TNS -1.2 ps; -132.9 ps before) | R13 | met |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
-| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells | R17 (and R16), `scripts/scan_shift.py` | met |
+| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells | R19 (and R16, R17), `scripts/scan_shift.py` | met |
 | Clock skew over registers and SRAMs (own bound) | at most 120 ps | 90.0 ps at SS, 81.7 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics (R17, first floorplan: 375.9 and 259.2 ps) | R19, `scripts/clock_skew.tcl` | met |
 | SRAM clock against the registers' mean (own bound) | within 40 ps | -27.4 ps at SS, +23.6 ps at FF on the final database (R17: -29.4 and +21.9 ps) | R19, `scripts/clock_skew.tcl` | met |
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -109.9 ps (TNS -35.7 ns) after the bounded repair; on the hub of 165 um -123.8 ps (TNS -10.3 ns, R18) | R17 (as R16) | open |
