@@ -203,7 +203,7 @@ clean:
 # Timing repair after placement
 # ------------------------------------------------------------------------------
 
-.PHONY: repair cts groute route final gds views power-sources signoff scan-shift selftest-layout selftest \
+.PHONY: repair cts groute route eco final gds views power-sources signoff scan-shift selftest-layout selftest \
         worst-paths
 
 repair: $(BUILD_DIR)/3_4_repair.odb
@@ -256,6 +256,29 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/d
 	  env time -f 'elapsed %e s, peak %M kB' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
+# A repair on the routed database: its own extracted parasitics, the repair
+# (eco.tcl) and the route of the touched nets (eco_route.sh, eco_route.tcl),
+# each in a session of its own. The router's thread count is pinned as for
+# the detailed route. The final stage reads the repaired database with
+# ECO=1; by default it still reads the detailed route, since the repair's
+# route has not yet ended cleanly (run R20).
+ECO ?= 0
+FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco_route,5_2_route)
+
+eco: $(BUILD_DIR)/5_4_eco_route.odb
+
+$(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(call stamp,flow/scripts/eco_extract.tcl) $(LOAD)
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_3_extract.log
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(call stamp,flow/scripts/eco.tcl) $(LOAD)
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+
+$(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_3_eco.odb \
+                                $(call stamp,flow/scripts/eco_route.tcl flow/scripts/eco_route.sh) $(LOAD)
+	rm -f $(BUILD_DIR)/5_4_eco_route_pins.txt
+	flow/scripts/eco_route.sh $(ROUTE_THREADS) $(LOG_DIR)/5_4_eco_route.log
+
 # ------------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ------------------------------------------------------------------------------
@@ -265,9 +288,9 @@ FINAL := $(addprefix $(BUILD_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.sdc
 
 final: $(FINAL)
 
-$(FINAL) &: $(BUILD_DIR)/5_2_route.odb $(call stamp,flow/scripts/final.tcl) $(LOAD)
+$(FINAL) &: $(BUILD_DIR)/$(FINAL_FROM).odb $(call stamp,flow/scripts/final.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+	FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
 
 PYTHON_EXE ?= python3
 

@@ -1046,6 +1046,24 @@ Distance of any SRAM from the registers' mean        40 ps
 ===================================================  ==========
 
 
+11.2 Repair on the routed database
+----------------------------------
+
+After the detailed route the flow repairs the block once more on the
+route's own extracted parasitics (``make eco``: ``flow/scripts/eco.tcl``),
+since the estimates of the stages before it miss the long wires that the
+router lays (run R19: 279 pins above the slew limit and setup at SS of
+-179.4 ps on wires of up to 319 ps). The repair takes the fill out, buffers
+every output port that logic drives and every long input of the clock
+multiplexer's select gate, and runs the resizer's slew, setup and hold
+repairs, the setup repair bounded to 300 iterations and the hold repair to
+1% more buffers; it holds every unchanged cell in place, puts the fill back
+where no new or resized cell covers it, and routes again only the nets of
+the cells that it touched and of their neighbours
+(``flow/scripts/eco_route.tcl``). The clock multiplexer's select gate is to
+stay on the west edge; the tree stage moved it to the tree's root in R19,
+which the repair's buffers on its inputs only mend.
+
 12 Verification
 ===============
 

@@ -4,7 +4,12 @@
 # ==============================================================================
 
 source flow/scripts/load.tcl
-load_corner_stage 5_2_route
+# The detailed route, or with ECO=1 the repair on it (eco.tcl, eco_route.tcl)
+set final_from 5_2_route
+if {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne ""} {
+  set final_from $::env(FINAL_FROM)
+}
+load_corner_stage $final_from
 file mkdir $build_dir/reports
 set report $build_dir/reports/6_final.rpt
 set block [ord::get_db_block]
