@@ -234,17 +234,109 @@ build/signoff-r19-layout`` (no ``--record``) was started on R19's database
 and GDS beside the whole run on R17's. Twelve minutes in, the kernel's
 out-of-memory killer stopped it (its own process had 11.9 GB, beside the
 whole run's 18 GB, a timing audit's 6 GB and the scan shift's build), since
-it had been marked as the first to go. So signoff has not judged R19 yet,
-and the signoff figures of the README stay R17's.
+it had been marked as the first to go.
+
+The next session started one whole run on R19's final database and GDS
+(commit 8232240), with only the repair of run R20 beside it:
+
+.. code-block:: text
+
+   signoff run signoff/ipe.toml -j 12 --record --out build/signoff-full
+   signoff 1.6d: ipe (block, asap7); logs in /var/cache/ipe-r19-build/signoff-full
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 91 s
+   PASS  design       14 of 14 items passed, 94 s
+   OPEN  coverage     1 of 2 items passed, 119 s
+   OPEN  bench        15 of 16 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 174 s
+   PASS  placement    4 of 4 items passed, 244 s
+   OPEN  mutants      0 of 1 items passed, 404 s
+   PASS  equiv        6 of 6 items passed, 511 s
+   OPEN  gatesim      22 of 24 items passed, 981 s
+   OPEN  power        0 of 1 items passed, 1006 s
+   OPEN  ir           0 of 1 items passed, 1006 s
+   PASS  rtl          6 of 6 items passed, 2513 s
+   FAIL  drc          3 of 4 items passed, 2684 s
+           fail pending/*: nothing fails under the pending row ipe:drc: remove the row
+           note: the deck ran on 252 of the die's 1260 windows; --seed draws others
+   PASS  crossings    4 of 4 items passed, 5643 s
+   FAIL  lvs          7 of 8 items passed, 5828 s
+           fail pending/shorts: nothing fails under the pending row ipe:lvs:shorts: remove the row
+   OPEN  electrical   9 of 19 items passed, 8018 s
+           fail slew/func/SS: 204 pins over; worst u_clock_mux.u_clock_select/A2 0.7371 ns (at most 0.32), u_clock_mux.u_clock_select/B2 0.7305 ns (at most 0.32)
+           fail slew/func/TT: 103 pins over; worst u_clock_mux.u_clock_select/A2 0.6146 ns (at most 0.32), ...
+           fail slew/func/FF: 105 pins over; worst u_clock_mux.u_clock_select/A2 0.5586 ns (at most 0.32), ...
+           (the same in the modes shift and capture)
+           fail port_buffers: 14 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 9 more
+   PASS  parasitics   3 of 3 items passed, 8034 s
+   OPEN  slack        43 of 54 items passed, 8053 s
+           fail setup/func/SS: -0.14921 ns (at least 0), u_strat_tx.g_queue[5].held[1]$_SDFF_PP0_/QN to strat_out_data[65]$_DFF_P_/D; 1014 of 79923 endpoints miss, by 31.42 ns in all
+           fail hold/func/SS: -0.008042 ns (at least 0), g_lane[0].u_lane.a_pass[6]$_DFF_P_/QN to g_lane[0].u_lane.s1_pass[11]$_DFF_P_/SI; 8 of 79923 endpoints miss, by 0.02669 ns in all
+           fail hold/func/TT: -0.008843 ns (at least 0), ...; 31 of 79923 endpoints miss, by 0.107 ns in all
+           fail hold/func/FF: -0.022259 ns (at least 0), g_lane[3].u_lane.wb_real_n[53]$_DFF_P_/QN to g_lane[3].u_lane.s2_real[48]$_DFF_P_/SI; 232 of 79923 endpoints miss, by 0.9876 ns in all
+           (setup at SS the same in capture; hold the same in shift and capture)
+   PASS  corners      14 of 14 items passed, 8053 s
+   PASS  grid         7 of 7 items passed, 8290 s
+
+DRC and LVS pass on R19 for the first time: the only failing item of each is
+the pending row that R17 left (``ipe:drc``, ``ipe:lvs:shorts``), and both
+rows leave ``signoff/pending``. The timing checks agree with the flow's final
+report within 30 ps: setup at SS -149.2 ps in func and capture (flow
+-179.4 ps; 1,014 endpoints, R17 1,422), met at TT and FF, and met in shift;
+hold -8.0 ps at SS, -8.8 ps at TT and -22.3 ps at FF on scan inputs inside
+the lanes; no minimum pulse width miss is left (R17: -126.1 ps). The
+electrical check fails 204 slew pins at SS, worst on the clock multiplexer's
+inputs, and a new item, ``port_buffers``: the 14 ``scan_out`` ports that
+the chains' last flops drive directly, since the chains are stitched after
+global placement, where the flow's port buffers already stand.
+
+The run then started its constraint audits, one mode at a time, each alone
+under the command's memory estimate (60 times the database's size). The
+capture mode's audit had run for 90 minutes without an end when the run was
+stopped, so that the routing check and run R20 could run in this session:
+at that pace the three audits need about five hours after the 2 h 18 min
+above, and with macros and routing after them a whole run takes longer
+than a session. Clocks, sdc, constrained and exceptions have therefore never
+given a verdict. Macros, routing, levels, goals and faults then judged R19
+in a run of their own (section 7.1).
+
+7.1 Routing and the other layout checks
+---------------------------------------
+
+The layout checks that the whole run had not reached judged R19 in a run of
+their own, with the bench for the goals, beside R20's route:
+
+.. code-block:: text
+
+   signoff run signoff/ipe.toml -j 4 --only macros,routing,levels,goals,faults,bench --record --out build/signoff-r19-layout
+   OPEN  bench        15 of 16 items passed, 86 s
+   PASS  macros       15 of 15 items passed, 2035 s
+   FAIL  routing      6 of 7 items passed, 3011 s
+           fail pending/*: nothing fails under the pending row ipe:routing: remove the row
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        1 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       2 figures were written to runs/signoff.csv, not compared
+   figures: bench_idle_latency_cycles=13 wire_length_um=1.9667e+06
+
+The routing check finds no rule marker, short or open in R19's final
+database (R17: 20,106 markers and 1,425 shorts), so ``ipe:routing`` leaves
+``signoff/pending`` with ``ipe:drc`` and ``ipe:lvs:shorts``. The goals stay
+open on the workload run, as before (``ipe:goals:*``).
 
 8 Verdict
 =========
 
 On the adopted floorplan the block routes to its end with no router
-violation, setup at SS improves by 371 ps over the first floorplan's final
-stage, hold comes within 24 ps, and the clock skew meets its bound. Left:
-setup at SS (-179.4 ps; the clock-gate enables at -152.3 ps after three
-failed attempts, and long buffered wires), hold at both corners, 279 slew
-misses, a bound for the hold repair after the global route, and signoff's
-judgement of R19 (routing, DRC, LVS and the timing checks), which the next
-whole signoff run gives.
+violation, and signoff finds R19's layout clean: routing, DRC (252 sampled
+windows) and LVS pass, as do macros, grid, placement, crossings, corners and
+parasitics. Setup at SS improves by 350 ps over R17 in signoff's figures and
+is met at TT and FF, hold comes within 23 ps, and the clock skew meets its
+bound. Left: setup at SS (-149.2 ps in signoff; the clock-gate enables after
+three failed attempts, and long buffered wires), hold at every corner (up to
+-22.3 ps at FF), 204 slew misses at SS and the 14 unbuffered ``scan_out``
+ports, which the repair on the routed database (run R20) takes on, and the
+four constraint checks, which no run has yet judged.

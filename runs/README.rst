@@ -15,12 +15,15 @@ slack and hold are those of its global route, before detailed routing; R16's
 are those of its final stage, with extracted parasitics and the flow's
 constraints (its signoff run's figures are in its record), and so are
 R17's and R19's; R18's are those
-of its global route, on the hub of 165 um. Area is the synthesized area of cells and macros. Hold, overflow and
+of its global route, on the hub of 165 um; R20's are those of its repair on
+R19's routed parasitics, before the route of the nets it touched. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them (R17's runs of their own; the
-whole run on R17's database writes it only at its end, which it did not
-reach). R19's DRC count is the detailed router's own.
+figures of the last run that recorded them: R17's runs of their own, and
+the bench and wire length of R19's routing run (the whole runs on R17's and
+R19's databases write it only at their end, which neither reached). R19's
+DRC count is the detailed router's own; signoff's routing check also finds
+no marker on R19.
 
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 Run    RTL               Stage reached        Cells      WNS (ps)  TNS (ps)       Hold    Overflow  DRC     Area (um2)
@@ -44,6 +47,7 @@ R16    831ba2e           signoff, partial     159,015    -486.1    -171,070     
 R17    831ba2e           signoff, partial     159,015    -550.2    -189,437       -276.0  152       21,943  56,520
 R18    831ba2e           global route         159,015    -163.7    -56,764        -4.3    0                 56,520
 R19    831ba2e           final, GDS           159,015    -179.4    -50,353        -8.6    0         0       56,520
+R20    831ba2e           repair on route      159,015    -86.0     -18,635        +10.7   0                 56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.

@@ -12,13 +12,12 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. Three runs carry the figures below; `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R19_decaps_full_route.rst` hold the records.
+The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R20_routed_eco.rst` hold the records. The figures below come from these runs:
 
-- Run R17 built the first pass again from an empty build folder with the flow of commit 9a3ff2c, on the first floorplan (hub of 67 um). Its global route leaves an overflow of 152 in one spot east of the hub and its detailed route, bounded to the router's first two iterations, 21,943 violations. The first whole `signoff run signoff/ipe.toml` (signoff 1.6d, -j 12, `--record`) judges R17's final database; its figures stand below under "R17, signoff".
-- Run R18 (commit 764acf9) widened the hub to 165 um, since the hub's units hold half the flip-flops: the same netlist then routes globally with no overflow and no clock wire loses more than 70 ps. That floorplan is adopted.
-- Run R19 takes R18's global route to GDS with the rows filled by decap cells before the route and the detailed router run to its own end: no router violation is left after 2 h 2 min on ten threads, and with extracted parasitics setup at SS is -179.4 ps (TNS -50.4 ns, R17 -550.2 ps and -189.4 ns), met at FF by 247.1 ps, and hold misses by 8.6 ps at SS and 23.6 ps at FF (R17 -276.0 and -197.1 ps). The final database has 534,305 instances and 413 MB (R17: 1,764,639 and 700 MB). Signoff's layout checks on R19 had not ended at the commit of these figures; no whole signoff run has judged R19.
+- Run R19 is the block's current layout: the adopted floorplan (hub of 165 um, run R18), rows filled with decap cells before the route, and the detailed router run to its own end, with no violation left (flow of commit d48af5d). Signoff judged it in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
+- Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets had not ended at this commit (`runs/R20_routed_eco.rst`).
 
-The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `runs/R17_rebuilt_signoff.rst`, section 7) had judged these checks at the commit of these figures: lock, design, size, structure, equiv, grid, rtl, placement, crossings, corners and parasitics pass; bench, coverage, mutants, gatesim, power and IR are open on the workload run's update interval; drc (14 rules in 252 of 1,260 sampled windows) and lvs (943 shorts, among them VDD and VSS to signal nets) are open in `signoff/pending`; slack and electrical fail, and stand in `signoff/pending` with their figures (`ipe:slack`, `ipe:electrical`); antenna, frozen and rebuilt are not applicable. Its constraint audits (clocks, sdc, constrained, exceptions), macros, routing, levels, goals, faults and record were still running, and at its pace (the shift mode's audit, then macros and routing alone) it would not end before the session's end, which stops it; macros, routing, goals, levels and faults had judged R17 in runs of their own (`--only`), and the four constraint checks have never given a verdict. The signoff command lets a step on the database run beside another only while its memory estimate fits (60 times the database's size for itself): on R17's 700 MB database every such step runs alone, the nine timing sessions take about two and a half hours and the three constraint audits about 75 minutes each. R19's final database has 413 MB.
+Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than a session (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -43,21 +42,21 @@ The whole signoff run on R17's final database (signoff 1.6d, `-j 12 --record`, `
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -109.9 ps (TNS -35.7 ns) after the bounded repair; on the hub of 165 um -123.8 ps (TNS -10.3 ns, R18) | R17 (as R16) | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +10.8 ps at SS, -4.7 ps at FF after 33,733 hold cells and the resizer; on the hub of 165 um +12.4 and +4.1 ps after 31,834 hold cells (R18) | R17 (as R16) | open |
 | Global-route overflow | 0 | 152 (M2 8, M3 1, M4 16, M5 56, M6 26, M7 45) after 20 extra iterations, all in one spot at x 350 to 450 um, on the first floorplan; 0 on the hub of 165 um (R18) | R17, R18 | met on the adopted floorplan (R18) |
-| Detailed-route violations | 0 | 0 by the router's own count after its ninth pass (2 h 2 min on ten threads) on the hub of 165 um; R17 (bounded to two iterations, first floorplan): 21,943, and the signoff routing check finds 20,106 rule markers and 1,425 shorts, no open | R19, flow; R17, signoff | open: signoff's routing check has not judged R19 |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | R19 (flow constraints, `reports/6_final.rpt`): SS setup -179.4 (TNS -50.4 ns), hold -8.6; FF setup +247.1, hold -23.6. R17 (whole signoff run): func and capture setup -498.8 at SS (1,422 endpoints), -227.3 at TT, -77.5 at FF; hold -266.8 at SS, -177.1 at TT, -185.4 at FF in every mode; minimum pulse width -126.1 at SS on the implied-in table's clock pins; shift setup met | R19, flow; R17, signoff | open |
-| Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R17, signoff | open |
+| Detailed-route violations | 0 | 0 by the router's own count after its ninth pass (2 h 2 min on ten threads), and no rule marker, short or open in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R19, signoff (`--only` routing run) | met |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | R19, whole signoff run: setup -149.2 at SS in func and capture (1,014 of 79,923 endpoints, -31.4 ns in all), met at TT and FF and in shift; hold -8.0 at SS, -8.8 at TT, -22.3 at FF in every mode (8, 31 and 232 endpoints); minimum pulse width met (R17: setup -498.8, hold -266.8, pulse width -126.1). R20's repair, before its route: setup -86.0 at SS, hold +10.7 at SS and +5.0 at FF (flow constraints, routed parasitics, new nets unestimated). | R19, signoff; R20, flow | open |
+| Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 240 cells in the final GDS) | R19, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R19, `scripts/track_share.tcl` | met |
 | SLVT share of cells | at most 28% | 14.29% of 205,212 cells (final netlist); R17: 15.86% | R19, `scripts/check_slvt.py` | met |
-| Slew and capacitance (Liberty and SDC limits) | none above | R17 (whole signoff run): 2,293 pins above the 320 ps slew limit at SS (1,801 at FF) and 10 to 11 drivers above their capacitance limit, in every mode, on nets that routing round the overflow lengthened, with no repair after the global route. R19 (flow report at SS): 279 pins above the slew limit, worst on the clock multiplexer's inputs (743.5 ps), no driver above its capacitance limit | R17, signoff; R19, flow | open |
-| DRC (kit deck, sampled windows) | no class beyond a stock block's | 14 rules fail in 252 of 1,260 windows (M2 and M3 corner spacing, the M4 bend rule, spacing on M4 to M6, V1, V3 and V4), most in the congested spot of the first floorplan | R17, signoff | open |
-| LVS (metal and vias traced to the pins) | no short or open | 943 shorts, among them VDD and VSS to signal nets | R17, signoff | open |
+| Slew and capacitance (Liberty and SDC limits) | none above | R19, whole signoff run: 204 pins above the 320 ps slew limit at SS, 103 at TT and 105 at FF in every mode, worst on the clock multiplexer's inputs (737.1 ps at SS; the tree stage moved its select gate from the west edge to the tree's root); no driver above its capacitance limit; 14 `scan_out` ports driven by logic with no buffer (`port_buffers`). R17: 2,293 slew pins at SS. R20's repair, before its route: 46 slew pins in the flow's count (279 before). | R19, signoff; R20, flow | open |
+| DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R19, whole signoff run | met |
+| LVS (metal and vias traced to the pins) | no short or open | none (R17: 943 shorts) | R19, whole signoff run | met |
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11).
 
-The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). The worst paths after the tree are the clock-gate enables: each gate's clock pin leads the launching register by about 245 ps at SS. Three attempts at them have failed: an unbounded repair (R13), and gate clones near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still puts two buffer levels below each clone and the launching registers are late leaves. After the tree, the hold misses (about 30,000 endpoints, most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67), which took the stage from over two hours to 43 minutes (R15). On the global route's parasitics setup falls to -416.9 ps and hold to -218.3 ps (R16), because the leaves of the implied-in table's clock gates, each about ten registers over 50 to 70 um, are routed round the one congested spot of the global route and lose up to 242 ps on a wire, against at most 76 ps on an estimate from placement or on a route of the clock nets alone (runs/R16, sections 2 and 3). The spot lies east of the first floorplan's hub of 67 um, over which the implied-in table spread; on the hub of 165 um (R18) the global route has no overflow and no clock wire loses more than 70 ps, setup at SS is -163.7 ps at the global route and -108.9 ps after the repair on its parasitics (on the clock-gate enables), and hold at FF -33.5 ps before that repair. Run R19 routed that global route to its end with no router violation: with extracted parasitics setup at SS is -179.4 ps and hold -8.6 ps at SS and -23.6 ps at FF. The clock-gate enables (-152.3 ps at SS in R19), a bound for the hold repair after the global route (`-max_iterations` does not bound it, R19, section 1) and signoff's judgement of R19 are the next work.
+The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). The worst paths after the tree are the clock-gate enables: each gate's clock pin leads the launching register by about 245 ps at SS. Three attempts at them have failed: an unbounded repair (R13), and gate clones near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still puts two buffer levels below each clone and the launching registers are late leaves. After the tree, the hold misses (about 30,000 endpoints, most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67), which took the stage from over two hours to 43 minutes (R15). On the global route's parasitics setup falls to -416.9 ps and hold to -218.3 ps (R16), because the leaves of the implied-in table's clock gates, each about ten registers over 50 to 70 um, are routed round the one congested spot of the global route and lose up to 242 ps on a wire, against at most 76 ps on an estimate from placement or on a route of the clock nets alone (runs/R16, sections 2 and 3). The spot lies east of the first floorplan's hub of 67 um, over which the implied-in table spread; on the hub of 165 um (R18) the global route has no overflow and no clock wire loses more than 70 ps, setup at SS is -163.7 ps at the global route and -108.9 ps after the repair on its parasitics (on the clock-gate enables), and hold at FF -33.5 ps before that repair. Run R19 routed that global route to its end with no router violation: with extracted parasitics setup at SS is -179.4 ps and hold -8.6 ps at SS and -23.6 ps at FF. Signoff then found R19's layout clean (routing, DRC, LVS) and its setup at SS at -149.2 ps. The clock-gate enables, the long buffered wires and the hold and slew misses that remain are the next work: run R20's repair on the routed database takes on the last three, and the clock multiplexer's select gate is to be held on the west edge through the tree stage.
 
 The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. With the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test ran in one piece in R16, and every case gave its expected verdict; `scripts/check_floorplan.tcl` now passes chains and test enables through the hold cells, after it had failed every chain of R15's final database while the scan shift simulation of the same netlist passed.
 
@@ -67,7 +66,7 @@ The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of t
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, and 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, and 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
 
 ## Tools
 
@@ -86,4 +85,4 @@ The project needs these installed tools: the `signoff` command (the sign-off of 
 | `signoff/` | Sign-off configuration, locked limits, pending items |
 | `runs/` | Run table and the record of each run that decided something |
 
-`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads and runs `signoff` with the project's own checks.
+`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it; `make eco` repairs the routed database, and `make final ECO=1` reads the repaired one. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads and runs `signoff` with the project's own checks.
