@@ -142,7 +142,23 @@ a pin whose new access point no longer meets its old wire then stops it.
 Each round costs the 19 minutes of pin access again, so rounds of one pin
 each do not converge within a session; leaving the fill in place and
 making room only where a new or resized cell goes, and destroying the wires
-of every cell whose row changed, are the next things to try. The second round was running when these figures were committed.
+of every cell whose row changed, are the next things to try.
+
+The second round, with the four pins' nets routed anew, stopped the same
+way 15 minutes into the first iteration, at 70% of the die with 26,423
+violations, on a fifth pin:
+
+.. code-block:: text
+
+   eco_route: 4 nets routed anew for pins without an access point
+       Completing 70% with 26423 violations.
+   [ERROR DRT-1231] Pin u_leg_best.g_table\[0\].entry_n\[0\]\[369\]$_DFF_P_/D does not have access point
+   elapsed 2277.16 s, peak 23141868 kB
+
+At one pin a round of about 38 minutes the rounds do not converge within a
+session, so the third round was stopped. The first iteration's violation
+count (26,423 at 70%) also shows that the touched nets need the router's
+later iterations as well.
 
 5 Final stage
 =============

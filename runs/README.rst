@@ -46,8 +46,8 @@ R15    831ba2e           signoff, partial     159,015    -330.7    -137,065     
 R16    831ba2e           signoff, partial     159,015    -486.1    -171,070       -192.8  161       21,536  56,520
 R17    831ba2e           signoff, partial     159,015    -550.2    -189,437       -276.0  152       21,943  56,520
 R18    831ba2e           global route         159,015    -163.7    -56,764        -4.3    0                 56,520
-R19    831ba2e           final, GDS           159,015    -179.4    -50,353        -8.6    0         0       56,520
-R20    831ba2e           repair on route      159,015    -86.0     -18,635        +10.7   0                 56,520
+R19    831ba2e           signoff, partial     159,015    -179.4    -50,353        -8.6    0         0       56,520
+R20    831ba2e           repair, route fails  159,015    -86.0     -18,635        +10.7   0                 56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.
