@@ -160,6 +160,22 @@ session, so the third round was stopped. The first iteration's violation
 count (26,423 at 70%) also shows that the touched nets need the router's
 later iterations as well.
 
+A probe then ran the router's pin access alone on ``5_3_eco.odb`` (ten
+threads, 15.5 minutes) and read every signal pin's preferred access point
+from the database:
+
+.. code-block:: text
+
+   #scanned instances     = 533922
+   #stdCellPinNoAp        = 0
+   #stdCellPinCnt         = 737514
+   pa_probe: 0 signal pins without a preferred access point, 0 of them on nets that keep their wires
+
+So every pin has an access point after pin access, the five pins included,
+and the stop comes from the router's workers in the first iteration, not
+from pin access; the cause stays open. The probe's script is not part of
+the flow.
+
 5 Final stage
 =============
 
