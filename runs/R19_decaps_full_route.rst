@@ -236,7 +236,7 @@ out-of-memory killer stopped it (its own process had 11.9 GB, beside the
 whole run's 18 GB, a timing audit's 6 GB and the scan shift's build), since
 it had been marked as the first to go.
 
-The next session started one whole run on R19's final database and GDS
+A later start ran one whole run on R19's final database and GDS
 (commit 8232240), with only the repair of run R20 beside it:
 
 .. code-block:: text
@@ -296,10 +296,10 @@ global placement, where the flow's port buffers already stand.
 The run then started its constraint audits, one mode at a time, each alone
 under the command's memory estimate (60 times the database's size). The
 capture mode's audit had run for 90 minutes without an end when the run was
-stopped, so that the routing check and run R20 could run in this session:
+stopped, so that the routing check and run R20 could run:
 at that pace the three audits need about five hours after the 2 h 18 min
 above, and with macros and routing after them a whole run takes longer
-than a session. Clocks, sdc, constrained and exceptions have therefore never
+than eight hours. Clocks, sdc, constrained and exceptions have therefore never
 given a verdict. Macros, routing, levels, goals and faults then judged R19
 in a run of their own (section 7.1).
 

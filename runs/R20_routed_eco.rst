@@ -140,7 +140,7 @@ finds no access point for them is not established; one possible cause is
 that it recomputes the access of rows whose cells or fill changed, and that
 a pin whose new access point no longer meets its old wire then stops it.
 Each round costs the 19 minutes of pin access again, so rounds of one pin
-each do not converge within a session; leaving the fill in place and
+each do not converge in useful time; leaving the fill in place and
 making room only where a new or resized cell goes, and destroying the wires
 of every cell whose row changed, are the next things to try.
 
@@ -155,8 +155,8 @@ violations, on a fifth pin:
    [ERROR DRT-1231] Pin u_leg_best.g_table\[0\].entry_n\[0\]\[369\]$_DFF_P_/D does not have access point
    elapsed 2277.16 s, peak 23141868 kB
 
-At one pin a round of about 38 minutes the rounds do not converge within a
-session, so the third round was stopped. The first iteration's violation
+At one pin a round of about 38 minutes the rounds do not converge within
+hours, so the third round was stopped. The first iteration's violation
 count (26,423 at 70%) also shows that the touched nets need the router's
 later iterations as well.
 

@@ -17,7 +17,7 @@ The block is **not signed off**. The RTL is frozen at commit 831ba2e (specificat
 - Run R19 is the block's current layout: the adopted floorplan (hub of 165 um, run R18), rows filled with decap cells before the route, and the detailed router run to its own end, with no violation left (flow of commit d48af5d). Signoff judged it in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
 - Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
 
-Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than a session (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s).
+Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than eight hours (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
