@@ -43,6 +43,26 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $memory_clocks] SRAM clock pins taken off the tree"
 
 # ------------------------------------------------------------------------------
+# Clock multiplexer
+# ------------------------------------------------------------------------------
+
+# The clock multiplexer stands at the west edge beside the clock ports. In
+# R19 its select gate left the tree stage 345 um east of there, so that its
+# select input broke the slew limit (737 ps at SS). Its cells are held FIRM
+# from here on, which no later placement moves.
+set mux_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr mux_cells
+  }
+}
+if {[$block findInst u_clock_mux.u_clock_select] eq "NULL"} {
+  error "cts: the clock multiplexer's select gate u_clock_mux.u_clock_select is missing"
+}
+puts "cts: $mux_cells clock multiplexer cells held FIRM"
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
 

@@ -57,6 +57,11 @@ proc output_net {inst} {
   return $net
 }
 
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+if {$port_master eq "NULL"} {
+  error "no master BUFx4f_ASAP7_75t_SL for the scan_out buffers"
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in  [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -84,7 +89,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $tie
   }
-  $scan_out connect $previous
+  # The port gets a buffer of its own beside its pin, so that no flop drives
+  # it straight: signoff's port check failed 14 of the 16 scan_out ports in
+  # R19, where the last flop drove the port. The detailed placement that
+  # follows makes it legal.
+  set box    [$scan_out getBBox]
+  set buffer [odb::dbInst_create $block $port_master "scan_out_buf_$chain"]
+  set output [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $scan_out connect $output
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
   puts "scan_stitch: chain $chain holds [llength $order($chain)] flops"
 }
 
