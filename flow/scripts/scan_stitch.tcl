@@ -104,4 +104,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan_stitch: chain $chain holds [llength $order($chain)] flops"
 }
 
+# The scan_out buffers take their supplies from the grid's rules.
+global_connect
+
 save_stage 3_2_scan_stitch
