@@ -48,6 +48,7 @@ R17    831ba2e           signoff, partial     159,015    -550.2    -189,437     
 R18    831ba2e           global route         159,015    -163.7    -56,764        -4.3    0                 56,520
 R19    831ba2e           signoff, partial     159,015    -179.4    -50,353        -8.6    0         0       56,520
 R20    831ba2e           repair, route fails  159,015    -86.0     -18,635        +10.7   0                 56,520
+R21    831ba2e           signoff, partial     159,015    -152.7    -42,051        -3.2    0         0       56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.

@@ -12,7 +12,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R20_routed_eco.rst` hold the records. The figures below come from these runs:
+The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R21_mux_and_scan_buffers.rst` hold the records. Run R21 (clean rebuild from commit e57faa8, signoff --only slack,electrical): setup at SS -135.0 ps (926 endpoints), hold -22.6 ps at FF, 163 slew misses at SS, port_buffers passes. The figures below come from these runs:
 
 - Run R19 is the block's current layout: the adopted floorplan (hub of 165 um, run R18), rows filled with decap cells before the route, and the detailed router run to its own end, with no violation left (flow of commit d48af5d). Signoff judged it in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
 - Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
