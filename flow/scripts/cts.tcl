@@ -16,6 +16,24 @@ set dbu   [$block getDbUnitsPerMicron]
 set clock_buffer BUFx12_ASAP7_75t_SL
 
 # ------------------------------------------------------------------------------
+# Clock gates split by placement
+# ------------------------------------------------------------------------------
+
+# CLOCK_GATE_SINKS=0 leaves the gates as synthesis gave them, and the tree
+# builder then builds below them too.
+source flow/scripts/clock_gates.tcl
+set clock_gate_sinks 24
+if {[info exists ::env(CLOCK_GATE_SINKS)]} {
+  set clock_gate_sinks $::env(CLOCK_GATE_SINKS)
+}
+set tree_nets {}
+if {$clock_gate_sinks > 0} {
+  set tree_nets [split_clock_gates $clock_gate_sinks 50 ICGx4_ASAP7_75t_SL]
+  global_connect
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock pins
 # ------------------------------------------------------------------------------
 
@@ -66,11 +84,17 @@ puts "cts: $mux_cells clock multiplexer cells held FIRM"
 # Tree
 # ------------------------------------------------------------------------------
 
+# With the gates split, only their clock net gets a tree.
+set tree_args {}
+if {[llength $tree_nets]} {
+  set tree_args [list -clk_nets $tree_nets]
+}
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list $clock_buffer \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_args
 
 # ------------------------------------------------------------------------------
 # SRAM clocks on the register tree

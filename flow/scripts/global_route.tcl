@@ -60,7 +60,10 @@ report_clock_wires routed $build_dir/reports/5_1_clock_wires.rpt
 # ------------------------------------------------------------------------------
 
 # GRT_REPAIR=0 leaves the repair out, for a first pass that has to end
-# within a session; the timing then goes to detailed routing as routed.
+# within a session; the timing then goes to detailed routing as routed. R21
+# went without it and ended with 163 slew misses at SS and hold misses down
+# to -22.6 ps at FF, on nets whose routes the placement estimate had not
+# foreseen.
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR) ne "0"} {
 repair_design
 global_route -start_incremental
@@ -71,7 +74,9 @@ estimate_parasitics -global_routing
 # Bounded as after the tree: the clock-gate enables gain a fraction of a
 # picosecond an iteration, and an unbounded repair would hold the stage.
 repair_timing -setup -repair_tns 10 -max_iterations 150 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 50 -verbose
+# The hold repair is bounded by its buffers (1% of the instances): in R19 it
+# was stopped after 930 iterations on one endpoint.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
