@@ -90,7 +90,8 @@ long axis and the lanes to either side of them (section 9).
      - none
    * - Clock gates
      - ``ipe_clock_gate``
-     - ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as test enable
+     - ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as test enable; split and
+       sized to ``ICGx4_ASAP7_75t_SL`` by the tree stage (section 11.1)
      - none
    * - SRAM wrappers
      - ``ipe_sram_256x64``, ``ipe_sram_256x256``, ``ipe_sram_64x256``
@@ -1024,8 +1025,15 @@ mode all ports have 50% of the 10 ns period.
 ---------------
 
 The tree starts at the clock multiplexer and is built of SLVT ``BUFx12``
-buffers, routed on M4 to M7. The 515 clock gates that synthesis inserts each
-root a branch of their own. The SRAM clock pins are taken off the clock net
+buffers, routed on M4 to M7. The 515 clock gates that synthesis inserts, up
+to 811 registers each, are split before the tree is built into copies of at
+most 24 registers within 50 um (half perimeter), each an
+``ICGx4_ASAP7_75t_SL`` at its registers' centre on the gate's clock, enable
+and scan enable (2,252 gates in run R22). The tree is built on the gates'
+clock net alone, so that each gate drives its registers with no buffer below
+it and its clock pin comes only the gate's own delay before them: with
+buffers below the gates, their clock pins led the launching registers of
+their enables by up to 226 ps at SS (run R21). The SRAM clock pins are taken off the clock net
 while the tree is built and then hung, each through a buffer of its own, one
 level above the nearest leaf buffer, so that an SRAM starts ahead of the
 registers next to it and the balance below brings it to them. The tree builder

@@ -4,20 +4,21 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R19">
+<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R22">
 
-The second picture shows the routed block of run R19 (`make image-final`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um, after a detailed route that ended with no violation.
+The second picture shows the routed block of run R22 (`make image-final`), on the adopted floorplan with a hub of 165 um, after a detailed route that ended with no violation.
 
 The first picture shows the placed block of run R18 (`make image`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um: lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R21_mux_and_scan_buffers.rst` hold the records. Run R21 (clean rebuild from commit e57faa8, signoff --only slack,electrical): setup at SS -135.0 ps (926 endpoints), hold -22.6 ps at FF, 163 slew misses at SS, port_buffers passes. The figures below come from these runs:
+The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs:
 
-- Run R19 is the block's current layout: the adopted floorplan (hub of 165 um, run R18), rows filled with decap cells before the route, and the detailed router run to its own end, with no violation left (flow of commit d48af5d). Signoff judged it in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
+- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`runs/R22_split_clock_gates.rst`, section 6).
+- Run R19 (flow of commit d48af5d, the layout before R21 and R22) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
 - Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
 
-Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than eight hours (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s).
+Signoff on R19 (the last whole run): lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`, which now quote R22); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than eight hours (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s). R22's layout has been judged only by the checks that its record names.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -36,19 +37,19 @@ Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings,
 | Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -0.6 ps after the repair stage (TNS -1.2 ps; -132.9 ps before) | R13 | met |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
-| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells | R19 (and R16, R17), `scripts/scan_shift.py` | met |
-| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 90.0 ps at SS, 81.7 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics (R17, first floorplan: 375.9 and 259.2 ps) | R19, `scripts/clock_skew.tcl` | met |
-| SRAM clock against the registers' mean (own bound) | within 40 ps | -27.4 ps at SS, +23.6 ps at FF on the final database (R17: -29.4 and +21.9 ps) | R19, `scripts/clock_skew.tcl` | met |
-| Setup after the clock tree at SS (estimated parasitics) | 0 ps | -109.9 ps (TNS -35.7 ns) after the bounded repair; on the hub of 165 um -123.8 ps (TNS -10.3 ns, R18) | R17 (as R16) | open |
-| Hold after the clock tree (estimated parasitics) | 0 ps | +10.8 ps at SS, -4.7 ps at FF after 33,733 hold cells and the resizer; on the hub of 165 um +12.4 and +4.1 ps after 31,834 hold cells (R18) | R17 (as R16) | open |
-| Global-route overflow | 0 | 152 (M2 8, M3 1, M4 16, M5 56, M6 26, M7 45) after 20 extra iterations, all in one spot at x 350 to 450 um, on the first floorplan; 0 on the hub of 165 um (R18) | R17, R18 | met on the adopted floorplan (R18) |
-| Detailed-route violations | 0 | 0 by the router's own count after its ninth pass (2 h 2 min on ten threads), and no rule marker, short or open in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R19, signoff (`--only` routing run) | met |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | R19, whole signoff run: setup -149.2 at SS in func and capture (1,014 of 79,923 endpoints, -31.4 ns in all), met at TT and FF and in shift; hold -8.0 at SS, -8.8 at TT, -22.3 at FF in every mode (8, 31 and 232 endpoints); minimum pulse width met (R17: setup -498.8, hold -266.8, pulse width -126.1). R20's repair, before its route: setup -86.0 at SS, hold +10.7 at SS and +5.0 at FF (flow constraints, routed parasitics, new nets unestimated). | R19, signoff; R20, flow | open |
+| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells and split clock gates | R22 (and R16 to R21), `scripts/scan_shift.py` | met |
+| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 74.9 ps at SS, 59.9 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics, mean register arrival 719.8 ps at SS (R19: 90.0 and 81.7 ps; R17, first floorplan: 375.9 and 259.2 ps) | R22, `scripts/clock_skew.tcl` | met |
+| SRAM clock against the registers' mean (own bound) | within 40 ps | -20.5 ps at SS, +16.7 ps at FF on the final database (R19: -27.4 and +23.6 ps) | R22, `scripts/clock_skew.tcl` | met |
+| Setup after the clock tree at SS (estimated parasitics) | 0 ps | -130.7 ps (TNS -24.2 ns) after the bounded repair (R17: -109.9 ps, TNS -35.7 ns; R18, hub of 165 um: -123.8 ps, TNS -10.3 ns) | R22 | open |
+| Hold after the clock tree (estimated parasitics) | 0 ps | +17.2 ps at SS, +5.9 ps at FF after 23,407 hold cells and the resizer (R18: +12.4 and +4.1 ps after 31,834 hold cells) | R22 | met |
+| Global-route overflow | 0 | 0, before and after the repair on its parasitics; on the first floorplan 152 after 20 extra iterations (R17) | R22 (and R18 to R21) | met |
+| Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads); signoff's routing check on R19 found no marker, short or open; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow; R19, signoff (`--only` routing run) | met |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | R22, signoff `--only slack,electrical`: setup -77.5 at SS in func and capture (630 of 81,660 endpoints, -14.5 ns in all), met at TT and FF and in shift; hold met at SS, -1.1 at TT (1 endpoint) and -11.0 at FF (84) in every mode; minimum pulse width met. R21: setup -135.0, hold -22.6 at FF; R19: setup -149.2, hold -22.3 at FF. | R22, signoff | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
-| No shape or via above M7 in the final GDS | none | none (39 layers, 240 cells in the final GDS) | R19, `scripts/check_gds_layers.py` | met |
-| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R19, `scripts/track_share.tcl` | met |
-| SLVT share of cells | at most 28% | 14.29% of 205,212 cells (final netlist); R17: 15.86% | R19, `scripts/check_slvt.py` | met |
-| Slew and capacitance (Liberty and SDC limits) | none above | R19, whole signoff run: 204 pins above the 320 ps slew limit at SS, 103 at TT and 105 at FF in every mode, worst on the clock multiplexer's inputs (737.1 ps at SS; the tree stage moved its select gate from the west edge to the tree's root); no driver above its capacitance limit; 14 `scan_out` ports driven by logic with no buffer (`port_buffers`). R17: 2,293 slew pins at SS. R20's repair, before its route: 46 slew pins in the flow's count (279 before). | R19, signoff; R20, flow | open |
+| No shape or via above M7 in the final GDS | none | none (39 layers, 239 cells in the final GDS) | R22, `scripts/check_gds_layers.py` | met |
+| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R22, `scripts/track_share.tcl` | met |
+| SLVT share of cells | at most 28% | 14.49% of 194,521 cells (final netlist); R19: 14.29% | R22, `scripts/check_slvt.py` | met |
+| Slew and capacitance (Liberty and SDC limits) | none above | R22, signoff `--only slack,electrical`: 84 pins above the 320 ps slew limit at SS, 1 at TT and 3 at FF in every mode (worst place38754/A, 438.3 ps at SS); no driver above its capacitance limit; every port buffered (`port_buffers`). R21: 163 at SS; R19: 204 at SS and 14 unbuffered `scan_out` ports. | R22, signoff | open |
 | DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R19, whole signoff run | met |
 | LVS (metal and vias traced to the pins) | no short or open | none (R17: 943 shorts) | R19, whole signoff run | met |
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
@@ -56,7 +57,7 @@ Signoff on R19: lock, size, design, structure, placement, equiv, rtl, crossings,
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11).
 
-The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). The worst paths after the tree are the clock-gate enables: each gate's clock pin leads the launching register by about 245 ps at SS. Three attempts at them have failed: an unbounded repair (R13), and gate clones near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still puts two buffer levels below each clone and the launching registers are late leaves. After the tree, the hold misses (about 30,000 endpoints, most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67), which took the stage from over two hours to 43 minutes (R15). On the global route's parasitics setup falls to -416.9 ps and hold to -218.3 ps (R16), because the leaves of the implied-in table's clock gates, each about ten registers over 50 to 70 um, are routed round the one congested spot of the global route and lose up to 242 ps on a wire, against at most 76 ps on an estimate from placement or on a route of the clock nets alone (runs/R16, sections 2 and 3). The spot lies east of the first floorplan's hub of 67 um, over which the implied-in table spread; on the hub of 165 um (R18) the global route has no overflow and no clock wire loses more than 70 ps, setup at SS is -163.7 ps at the global route and -108.9 ps after the repair on its parasitics (on the clock-gate enables), and hold at FF -33.5 ps before that repair. Run R19 routed that global route to its end with no router violation: with extracted parasitics setup at SS is -179.4 ps and hold -8.6 ps at SS and -23.6 ps at FF. Signoff then found R19's layout clean (routing, DRC, LVS) and its setup at SS at -149.2 ps. The clock-gate enables, the long buffered wires and the hold and slew misses that remain are the next work: run R20's repair on the routed database takes on the last three, and the clock multiplexer's select gate is to be held on the west edge through the tree stage.
+The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations, and no repair runs on the routed parasitics yet (R20's routed repair stops on a pin without an access point). After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) are of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree. Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
 
 The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. With the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test ran in one piece in R16, and every case gave its expected verdict; `scripts/check_floorplan.tcl` now passes chains and test enables through the hold cells, after it had failed every chain of R15's final database while the scan shift simulation of the same netlist passed.
 
