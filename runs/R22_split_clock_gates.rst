@@ -128,10 +128,7 @@ Against R21: setup at SS from -135.0 to -77.5 ps (926 to 630 endpoints,
 -26.1 to -14.5 ns), hold at FF from -22.6 to -11.0 ps (144 to 84
 endpoints), slew misses at SS from 163 to 84.
 
-A run of the layout checks on the same database
-(``--only placement,structure,equiv,routing,drc,macros,grid``) was started
-after it; its verdicts are in section 6 as far as they came before this
-record was written.
+A run of the layout checks on the same database followed (section 6).
 
 5 Worst paths and project checks
 ================================
@@ -209,3 +206,24 @@ picture is ``doc/images/ipe_routed.png`` (``make image-final``).
 6 Layout checks
 ===============
 
+``signoff run signoff/ipe.toml --only placement,structure,equiv,routing,drc,macros,grid -j 12``
+(signoff 1.6d) on R22's final database: all seven pass.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 110 s
+   PASS  grid         7 of 7 items passed, 404 s
+   PASS  macros       15 of 15 items passed, 681 s
+   PASS  drc          3 of 3 items passed, 1244 s
+   PASS  routing      6 of 6 items passed, 1595 s
+   figures: die_area_um2=1.1944e+05 core_area_um2=1.1573e+05 cell_area_um2=31109 wire_length_um=1.974e+06
+
+Routing: 0 of 198,364 signal nets open, no short, no rule violation, no net
+above M7. DRC: the deck ran on 252 of the die's 1,260 windows and found no
+marker outside the 17 rules that stock blocks break too. Equiv proves the
+split clock gates as enables (compared with ``scan_en`` and ``scan_mode``
+at 0). LVS, crossings, rtl, corners, parasitics and the four constraint
+checks were not run on R22; the bench, coverage, mutants, gatesim, power,
+IR and goals stay open on the workload run as for R19.

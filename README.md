@@ -14,7 +14,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs:
 
-- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`runs/R22_split_clock_gates.rst`, section 6).
+- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`--only placement,structure,equiv,routing,drc,macros,grid`): all seven pass (`runs/R22_split_clock_gates.rst`, section 6).
 - Run R19 (flow of commit d48af5d, the layout before R21 and R22) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
 - Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
 
@@ -43,15 +43,15 @@ Signoff on R19 (the last whole run): lock, size, design, structure, placement, e
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -130.7 ps (TNS -24.2 ns) after the bounded repair (R17: -109.9 ps, TNS -35.7 ns; R18, hub of 165 um: -123.8 ps, TNS -10.3 ns) | R22 | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +17.2 ps at SS, +5.9 ps at FF after 23,407 hold cells and the resizer (R18: +12.4 and +4.1 ps after 31,834 hold cells) | R22 | met |
 | Global-route overflow | 0 | 0, before and after the repair on its parasitics; on the first floorplan 152 after 20 extra iterations (R17) | R22 (and R18 to R21) | met |
-| Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads); signoff's routing check on R19 found no marker, short or open; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow; R19, signoff (`--only` routing run) | met |
+| Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads), and no rule violation, short or open (0 of 198,364 signal nets) in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow and signoff (`--only` layout run) | met |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | R22, signoff `--only slack,electrical`: setup -77.5 at SS in func and capture (630 of 81,660 endpoints, -14.5 ns in all), met at TT and FF and in shift; hold met at SS, -1.1 at TT (1 endpoint) and -11.0 at FF (84) in every mode; minimum pulse width met. R21: setup -135.0, hold -22.6 at FF; R19: setup -149.2, hold -22.3 at FF. | R22, signoff | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 239 cells in the final GDS) | R22, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R22, `scripts/track_share.tcl` | met |
 | SLVT share of cells | at most 28% | 14.49% of 194,521 cells (final netlist); R19: 14.29% | R22, `scripts/check_slvt.py` | met |
 | Slew and capacitance (Liberty and SDC limits) | none above | R22, signoff `--only slack,electrical`: 84 pins above the 320 ps slew limit at SS, 1 at TT and 3 at FF in every mode (worst place38754/A, 438.3 ps at SS); no driver above its capacitance limit; every port buffered (`port_buffers`). R21: 163 at SS; R19: 204 at SS and 14 unbuffered `scan_out` ports. | R22, signoff | open |
-| DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R19, whole signoff run | met |
-| LVS (metal and vias traced to the pins) | no short or open | none (R17: 943 shorts) | R19, whole signoff run | met |
+| DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R22, signoff (`--only` layout run); R19, whole run | met |
+| LVS (metal and vias traced to the pins) | no short or open | none on R19 (R17: 943 shorts); not run on R22 | R19, whole signoff run | met on R19 |
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
