@@ -235,15 +235,16 @@ groute: $(BUILD_DIR)/5_1_grt.odb
 # left 163 slew misses at SS and hold misses at FF to the routed database.
 # Its repair_design alone took over 18 minutes in R15, and its hold repair is
 # bounded by its buffer count, since R19 stopped it after 930 iterations on
-# one endpoint. GRT_REPAIR=0 leaves it out. The detailed router runs to its own end (DROUTE_END_ITER empty):
-# on the hub of 165 um it reached no violation in 2 h 2 min on 10 threads
+# one endpoint. GRT_REPAIR=0 leaves it out. The detailed router runs to its
+# own end (DROUTE_END_ITER empty): on the hub of 165 um it reached no
+# violation in 2 h 2 min on 10 threads
 # (R19); DROUTE_END_ITER=1 keeps the first two iterations only, as the first
 # pass did on the first floorplan. The detailed route runs on a thread count
-# of its own, pinned like THREADS, and kept at 10 so that its 24 GB fit
-# beside a signoff run.
+# of its own, pinned like THREADS: 14, with which R22 routed in 46 minutes
+# at a peak of 24.5 GB, so that make signoff rebuilds R22's route.
 GRT_REPAIR      ?= 1
 DROUTE_END_ITER ?=
-ROUTE_THREADS   ?= 10
+ROUTE_THREADS   ?= 14
 
 $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(call stamp,flow/scripts/global_route.tcl flow/scripts/clock_wires.tcl) $(LOAD)
 	@mkdir -p $(LOG_DIR)

@@ -67,7 +67,7 @@ The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of t
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, and 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check, and 13 minutes on a clean clone of commit b82430f beside signoff's routing, DRC and macro checks. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
 
 ## Tools
 
@@ -86,4 +86,4 @@ The project needs these installed tools: the `signoff` command (the sign-off of 
 | `signoff/` | Sign-off configuration, locked limits, pending items |
 | `runs/` | Run table and the record of each run that decided something |
 
-`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it; `make eco` repairs the routed database, and `make final ECO=1` reads the repaired one. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads and runs `signoff` with the project's own checks.
+`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it; `make eco` repairs the routed database, and `make final ECO=1` reads the repaired one. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads (the detailed route with 14, `ROUTE_THREADS`) and runs `signoff` with the project's own checks.
