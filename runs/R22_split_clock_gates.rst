@@ -224,6 +224,9 @@ Routing: 0 of 198,364 signal nets open, no short, no rule violation, no net
 above M7. DRC: the deck ran on 252 of the die's 1,260 windows and found no
 marker outside the 17 rules that stock blocks break too. Equiv proves the
 split clock gates as enables (compared with ``scan_en`` and ``scan_mode``
-at 0). LVS, crossings, rtl, corners, parasitics and the four constraint
-checks were not run on R22; the bench, coverage, mutants, gatesim, power,
+at 0). ``--only rtl,size -j 8`` then passed too: rtl 6 of 6 items in
+695 s (the final netlist matches the RTL, with ``scan_en`` and
+``scan_mode`` at 0), size 2 of 2 (synth_cells 1.5899e+05 in the check's
+count). LVS, crossings, corners, parasitics and the four constraint checks
+were not run on R22; the bench, coverage, mutants, gatesim, power,
 IR and goals stay open on the workload run as for R19.

@@ -14,7 +14,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs:
 
-- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`--only placement,structure,equiv,routing,drc,macros,grid`): all seven pass (`runs/R22_split_clock_gates.rst`, section 6).
+- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`--only placement,structure,equiv,routing,drc,macros,grid`, then `--only rtl,size`): all nine pass (`runs/R22_split_clock_gates.rst`, section 6); LVS, crossings, corners, parasitics and the constraint checks were not run on R22.
 - Run R19 (flow of commit d48af5d, the layout before R21 and R22) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
 - Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
 
@@ -67,7 +67,7 @@ The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of t
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check, and 13 minutes on a clean clone of commit b82430f beside signoff's routing, DRC and macro checks. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check, 11 minutes on a clean clone of commit b82430f beside signoff's routing, DRC and macro checks, and 8 minutes on a clean clone of commit 7e5afdb beside signoff's rtl check. Mutants join once every testbench run passes. Coverage runs from RTL freeze on, and stays open without a figure while the workload run fails.
 
 ## Tools
 
