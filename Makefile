@@ -258,13 +258,12 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/d
 	  env time -f 'elapsed %e s, peak %M kB' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
-# A repair on the routed database: its own extracted parasitics, the repair
-# (eco.tcl) and the route of the touched nets (eco_route.sh, eco_route.tcl),
-# each in a session of its own. The router's thread count is pinned as for
-# the detailed route. The final stage reads the repaired database with
-# ECO=1; by default it still reads the detailed route, since the repair's
-# route has not yet ended cleanly (run R20).
-ECO ?= 0
+# A repair on the routed database: its own extracted parasitics, the useful
+# skew and the repair (eco.tcl, eco_skew.tcl) and the route of every net from
+# its guide (eco_route.sh, eco_route.tcl), each in a session of its own. The
+# router's thread count is pinned as for the detailed route. The final stage
+# reads the repaired route; ECO=0 has it read the detailed route instead.
+ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco_route,5_2_route)
 
 eco: $(BUILD_DIR)/5_4_eco_route.odb
@@ -273,7 +272,7 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(call stamp,flow/script
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_3_extract.log
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(call stamp,flow/scripts/eco.tcl) $(LOAD)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(call stamp,flow/scripts/eco.tcl flow/scripts/eco_skew.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_3_eco.odb \

@@ -1063,14 +1063,25 @@ since the estimates of the stages before it miss the long wires that the
 router lays (run R19: 279 pins above the slew limit and setup at SS of
 -179.4 ps on wires of up to 319 ps). The repair takes the fill out, buffers
 every output port that logic drives and every long input of the clock
-multiplexer's select gate, and runs the resizer's slew, setup and hold
-repairs, the setup repair bounded to 300 iterations and the hold repair to
-1% more buffers; it holds every unchanged cell in place, puts the fill back
-where no new or resized cell covers it, and routes again only the nets of
-the cells that it touched and of their neighbours
-(``flow/scripts/eco_route.tcl``). The clock multiplexer's select gate is to
-stay on the west edge; the tree stage moved it to the tree's root in R19,
-which the repair's buffers on its inputs only mend.
+multiplexer's select gate, and then:
+
+- delays the clock of every gate and register on which a setup path at SS
+  ends below a margin of 10 ps, by a chain of the tree's ``BUFx12`` buffers
+  at its clock pin (useful skew, ``flow/scripts/eco_skew.tcl``), as far as
+  the paths that the delayed registers launch keep the margin, the delayed
+  registers stay within the bound on the spread of arrivals of section 11.1
+  less 10 ps at SS and at FF, and no delayed register is a port register;
+- runs the resizer's slew repair, its setup repair bounded to 300
+  iterations, the slew repair again, and its hold repair with a margin of
+  8 ps and at most 2% more instances in buffers, which also mends the hold
+  misses that the later clocks make.
+
+It holds every unchanged cell in place, puts the fill back where no new or
+resized cell covers it, routes the touched nets globally, and then routes
+every net again from its guide (``flow/scripts/eco_route.tcl``): with only
+the touched nets open, the router stopped on pins without an access point
+on untouched nets (run R20). The final stage reads the repaired route
+(``ECO=1``, the default).
 
 12 Verification
 ===============

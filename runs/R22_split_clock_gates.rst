@@ -227,6 +227,36 @@ split clock gates as enables (compared with ``scan_en`` and ``scan_mode``
 at 0). ``--only rtl,size -j 8`` then passed too: rtl 6 of 6 items in
 695 s (the final netlist matches the RTL, with ``scan_en`` and
 ``scan_mode`` at 0), size 2 of 2 (synth_cells 1.5899e+05 in the check's
-count). LVS, crossings, corners, parasitics and the four constraint checks
-were not run on R22; the bench, coverage, mutants, gatesim, power,
-IR and goals stay open on the workload run as for R19.
+count). Corners and parasitics were not run on R22; the bench, coverage,
+mutants, gatesim, power, IR and goals stay open on the workload run as for
+R19.
+
+7 Constraint audits, LVS and crossings
+======================================
+
+``signoff run signoff/ipe.toml --only clocks,sdc,constrained,exceptions,lvs,crossings -j 8``
+(signoff 1.6d) on R22's final database, 9,159 s in all. It is the first run
+in which the four constraint checks judged a final database; each mode's
+audit took about 33 minutes at SS, one mode at a time.
+
+.. code-block:: text
+
+   PASS  crossings    4 of 4 items passed, 1556 s
+   PASS  lvs          7 of 7 items passed, 1939 s
+   PASS  exceptions   3 of 3 items passed, 9157 s
+   PASS  constrained  26 of 26 items passed, 9159 s
+   FAIL  clocks       12 of 15 items passed, 9159 s
+           fail slew/func/TT: 75.681 ps (at most 60), u_leg_best.g_table[0].entry_n[0][1508]$_DFF_P_/CLK; 155 of 37939 pins over
+           fail slew/shift/TT: 75.681 ps (at most 60), ...; 155 of 37939 pins over
+           fail slew/capture/TT: 75.681 ps (at most 60), ...; 155 of 37939 pins over
+   PASS  sdc          30 of 30 items passed, 9159 s
+   figures: timed_endpoints=2.4591e+05 exceptions=6 excepted_endpoints=0
+
+The clock slew limit of 60 ps at TT is missed at 155 register clock pins,
+154 of them in the leg-best tables (``u_leg_best.g_table[*].entry_n``). A
+timer session on R23's final database (same tree) traced them to ICGx4 gate
+copies of 23 or 24 registers in boxes of about 21 to 32 um by 15 to 26 um,
+with clock slews of 91 to 98 ps at SS; most copies of the same size
+elsewhere stay under 40 ps at TT. The split (``clock_gates.tcl``) sizes
+every copy alike; larger gates or fewer registers a copy for these tables
+are the fix, and are not made yet (``ipe:clocks`` in ``signoff/pending``).

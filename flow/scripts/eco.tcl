@@ -1,17 +1,18 @@
 # ==============================================================================
 # eco.tcl
-# Repair on the routed database with its extracted parasitics, and a route of
-# the nets that the repair touched
+# Repair on the routed database with its extracted parasitics, ahead of a new
+# route of every net from its guide
 # ==============================================================================
 
 # One round: the detailed route's own parasitics (eco_extract.tcl), the fill
-# taken out, buffers on the clock multiplexer's long inputs, slew and
-# capacitance repair, bounded setup and hold repair, legalisation of the new
-# and resized cells only, the wires of every touched net destroyed, an
-# incremental global route and the fill put back where it still fits; the
-# detailed router then routes what is left open in a session of its own
-# (eco_route.tcl), since in one session with the timer and the parasitics the
-# router reached 28.7 GB and was stopped by the kernel.
+# taken out, buffers on the clock multiplexer's long inputs, useful skew on
+# late gates and registers (eco_skew.tcl), slew and capacitance repair,
+# bounded setup and hold repair, legalisation of the new and resized cells
+# only, the wires of every touched net destroyed, an incremental global route
+# and the fill put back where it still fits; the detailed router then routes
+# every net from its guide in a session of its own (eco_route.tcl), since in
+# one session with the timer and the parasitics the router reached 28.7 GB
+# and was stopped by the kernel.
 source flow/scripts/load.tcl
 load_corner_stage 5_2_route
 set block [ord::get_db_block]
@@ -207,6 +208,17 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers output ports buffered"
 
 # ------------------------------------------------------------------------------
+# Useful skew
+# ------------------------------------------------------------------------------
+
+# Delay buffers ahead of the clock pins of late gates and registers
+# (eco_skew.tcl), ahead of the repair, so that the slew repair sees the new
+# clock nets and the hold repair the later captures. ECO_SKEW=0 leaves it out.
+if {![info exists ::env(ECO_SKEW)] || $::env(ECO_SKEW) ne "0"} {
+  source flow/scripts/eco_skew.tcl
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -223,10 +235,31 @@ if {[info exists ::env(ECO_SETUP_ITERATIONS)]} {
 repair_timing -setup -repair_tns 10 -max_iterations $setup_iterations -verbose
 report_corner_slack setup $report
 
+# The setup repair's moves leave slew misses behind it (R22: 84 pins above
+# the limit at SS in signoff, after the repair on the global route had run
+# repair_design ahead of its setup and hold repair), so the slew repair runs
+# again before the hold repair, whose delay cells drive short nets.
+repair_design -verbose
+report_corner_slack redesign $report
+report_electrical redesign
+
 # repair_timing -hold does not stop at -max_iterations (R19's repair after
 # the global route added 858 buffers on one endpoint), so the hold repair is
-# bounded by its buffer count instead.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
+# bounded by its buffer count instead. Its margin covers the typical corner,
+# which the flow does not load (R22: -1.1 ps at TT in signoff, -11.0 ps at
+# FF), and the wires of its own buffers, which have no parasitics until the
+# final extraction.
+set hold_margin 8
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+# The useful skew moves captures later, so the hold repair may add up to 2% of
+# the instances in buffers (R23, without it: 855 buffers, under 1%).
+set hold_buffers 2
+if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)]} {
+  set hold_buffers $::env(ECO_HOLD_BUFFER_PERCENT)
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers -verbose
 report_corner_slack hold $report
 report_electrical hold
 

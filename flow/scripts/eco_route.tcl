@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_route.tcl
-# Detailed route of the nets that the repair on the routed database opened
+# Detailed route of every net from its guide after the repair on the routed database
 # ==============================================================================
 
 source flow/scripts/load.tcl
@@ -43,6 +43,42 @@ if {[file exists $pins_file]} {
   close $stream
 }
 puts "eco_route: $rerouted nets routed anew for pins without an access point"
+
+# Every signal wire is destroyed and the router works from the guides, which
+# the database keeps for every net (the global route's for untouched nets,
+# the incremental route's for touched ones). With only the touched nets
+# open, R20's route stopped in its first iteration on a pin without an access
+# point (DRT-1231) on a net that the repair had not touched, one new pin each
+# round of 38 minutes, and did not converge. A route of every net from its
+# guides costs about as much as the detailed route (R22: 46 minutes on 14
+# threads). ECO_ROUTE_ALL=0 keeps the untouched nets' wires.
+set route_all 1
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL) ne ""} {
+  set route_all $::env(ECO_ROUTE_ALL)
+}
+if {$route_all} {
+  set cleared 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      continue
+    }
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  if {$unguided > 0} {
+    error "eco_route: $unguided routed nets have no guide"
+  }
+  puts "eco_route: the wires of $cleared nets destroyed, to be routed from their guides"
+}
 
 # ------------------------------------------------------------------------------
 # Route

@@ -14,11 +14,11 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs:
 
-- Run R22 is the block's current layout, a clean rebuild from synthesis to GDS from commit 1d0aa39 (`make gds THREADS=8 ROUTE_THREADS=14`): the clock gates split into copies of at most 24 registers with the tree built on their clock net alone, and the repair on the global route's parasitics. Signoff judged slack and electrical on it (`signoff run --only slack,electrical -j 12`, signoff 1.6d): setup at SS -77.5 ps (630 endpoints, -14.5 ns), hold -1.1 ps at TT and -11.0 ps at FF, 84 slew misses at SS; R21 (the same flow without these two changes) had -135.0 ps, -22.6 ps at FF and 163 slew misses. A run of the layout checks on R22 followed (`--only placement,structure,equiv,routing,drc,macros,grid`, then `--only rtl,size`): all nine pass (`runs/R22_split_clock_gates.rst`, section 6); LVS, crossings, corners, parasitics and the constraint checks were not run on R22.
-- Run R19 (flow of commit d48af5d, the layout before R21 and R22) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7.
-- Run R20 repairs R19's routed database on its own extracted parasitics (`make eco`, `ECO=1`; specification, section 11.2). Its repair (slew repair, buffers on the clock multiplexer's inputs and the `scan_out` ports, bounded setup and hold repair) took setup at SS from -179.4 to -86.0 ps and hold to +10.7 ps at SS and +5.0 ps at FF on the routed parasitics, its own 836 new cells' nets still without parasitics; the route of the touched nets stops on a pin without an access point (DRT-1231), one new pin in each round of about 38 minutes, and was stopped after its second round, so R20 has no routed result and the final stage still reads R19's route by default (`runs/R20_routed_eco.rst`).
+- Run R23 is the block's current layout: R22's routed database repaired on its own extracted parasitics and routed again from its guides (`make eco` and `make gds` in a build folder of their own, with `ECO_SKEW=0 ECO_HOLD_BUFFER_PERCENT=1`: this commit's flow without the useful skew that R24 adds). Signoff judged slack and electrical on it (`signoff run -D build=build/ipe-eco --only slack,electrical -j 8`, signoff 1.6d): setup at SS -83.1 ps (233 endpoints, -4.1 ns), hold -0.5 ps at FF on one SRAM data pin, 3 slew misses at SS; R22 had -77.5 ps (630 endpoints, -14.5 ns), -11.0 ps at FF (84) and 84 slew misses (`runs/R23_routed_repair.rst`). The project's own checks pass on R23.
+- Run R22 (a clean rebuild from synthesis to GDS from commit 1d0aa39, `make gds THREADS=8 ROUTE_THREADS=14`: clock gates split into copies of at most 24 registers, the tree built on their clock net alone, repair on the global route) was judged by the layout checks (placement, structure, equiv, routing, drc, macros, grid, rtl, size: all pass) and, for the first time on a final database, by the constraint audits with LVS and crossings (`--only clocks,sdc,constrained,exceptions,lvs,crossings -j 8`, 9,159 s): sdc, constrained, exceptions, LVS and crossings pass; clocks fails on the clock slew at TT, 155 register clock pins above 60 ps (worst 75.7 ps), nearly all in the leg-best tables (`runs/R22_split_clock_gates.rst`, sections 6 and 7). Corners and parasitics were not run on R22 or R23 (they passed on R19).
+- Run R19 (flow of commit d48af5d) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7. R20's repair on R19's routed parasitics had no routed result: the route of only the touched nets stopped on pins without an access point (`runs/R20_routed_eco.rst`); R23 routes every net again instead.
 
-Signoff on R19 (the last whole run): lock, size, design, structure, placement, equiv, rtl, crossings, parasitics, corners, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows) and LVS pass; slack and electrical fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`, which now quote R22); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable. The four constraint checks (clocks, sdc, constrained, exceptions) have never judged a final database: the whole run audits one mode at a time, each alone under the command's memory estimate, and the capture mode's audit had not ended after 90 minutes when the run was stopped, so a whole run here takes longer than eight hours (`signoff_run` in `signoff/pending`). On the scan-stitched database they pass in CI's early run (`signoff run --early`, in about 500 s). R22's layout has been judged only by the checks that its record names.
+No whole signoff run has ended on this machine (`signoff_run` in `signoff/pending`): each check has judged the layout in runs of its own. Lock, size, design, structure, placement, equiv, rtl, crossings, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows), LVS, sdc, constrained and exceptions pass (R22; parasitics and corners on R19); slack, electrical and clocks fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`, `ipe:clocks`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -40,24 +40,26 @@ Signoff on R19 (the last whole run): lock, size, design, structure, placement, e
 | Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells and split clock gates | R22 (and R16 to R21), `scripts/scan_shift.py` | met |
 | Clock skew over registers and SRAMs (own bound) | at most 120 ps | 74.9 ps at SS, 59.9 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics, mean register arrival 719.8 ps at SS (R19: 90.0 and 81.7 ps; R17, first floorplan: 375.9 and 259.2 ps) | R22, `scripts/clock_skew.tcl` | met |
 | SRAM clock against the registers' mean (own bound) | within 40 ps | -20.5 ps at SS, +16.7 ps at FF on the final database (R19: -27.4 and +23.6 ps) | R22, `scripts/clock_skew.tcl` | met |
+| Clock slew at register clock pins (TT) | at most 60 ps | 155 of 37,939 pins above, worst 75.7 ps (u_leg_best.g_table[0].entry_n[0][1508]/CLK), nearly all in the leg-best tables | R22, signoff `clocks` (audit run) | open |
+| Constraint audits (sdc, constrained, exceptions) | pass | pass in func, shift and capture on the final database | R22, signoff `--only` audit run | met |
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -130.7 ps (TNS -24.2 ns) after the bounded repair (R17: -109.9 ps, TNS -35.7 ns; R18, hub of 165 um: -123.8 ps, TNS -10.3 ns) | R22 | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +17.2 ps at SS, +5.9 ps at FF after 23,407 hold cells and the resizer (R18: +12.4 and +4.1 ps after 31,834 hold cells) | R22 | met |
 | Global-route overflow | 0 | 0, before and after the repair on its parasitics; on the first floorplan 152 after 20 extra iterations (R17) | R22 (and R18 to R21) | met |
 | Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads), and no rule violation, short or open (0 of 198,364 signal nets) in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow and signoff (`--only` layout run) | met |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | R22, signoff `--only slack,electrical`: setup -77.5 at SS in func and capture (630 of 81,660 endpoints, -14.5 ns in all), met at TT and FF and in shift; hold met at SS, -1.1 at TT (1 endpoint) and -11.0 at FF (84) in every mode; minimum pulse width met. R21: setup -135.0, hold -22.6 at FF; R19: setup -149.2, hold -22.3 at FF. | R22, signoff | open |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | R23, signoff `--only slack,electrical`: setup -83.1 at SS in func and capture (233 of 81,660 endpoints, -4.1 ns in all), met at TT and FF and in shift; hold met at SS and TT, -0.5 at FF on one SRAM data pin in every mode; minimum pulse width met. R22: setup -77.5 (630 endpoints, -14.5 ns), hold -11.0 at FF (84); R21: -135.0 and -22.6. | R23, signoff | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 239 cells in the final GDS) | R22, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R22, `scripts/track_share.tcl` | met |
 | SLVT share of cells | at most 28% | 14.49% of 194,521 cells (final netlist); R19: 14.29% | R22, `scripts/check_slvt.py` | met |
-| Slew and capacitance (Liberty and SDC limits) | none above | R22, signoff `--only slack,electrical`: 84 pins above the 320 ps slew limit at SS, 1 at TT and 3 at FF in every mode (worst place38754/A, 438.3 ps at SS); no driver above its capacitance limit; every port buffered (`port_buffers`). R21: 163 at SS; R19: 204 at SS and 14 unbuffered `scan_out` ports. | R22, signoff | open |
+| Slew and capacitance (Liberty and SDC limits) | none above | R23, signoff `--only slack,electrical`: 3 pins above the 320 ps slew limit at SS in every mode (worst place40710/A, 367.7 ps), none at TT and FF; no driver above its capacitance limit; every port buffered (`port_buffers`). R22: 84 at SS; R19: 204 at SS. | R23, signoff | open |
 | DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R22, signoff (`--only` layout run); R19, whole run | met |
-| LVS (metal and vias traced to the pins) | no short or open | none on R19 (R17: 943 shorts); not run on R22 | R19, whole signoff run | met on R19 |
+| LVS (metal and vias traced to the pins) | no short or open | none on R22 (R17: 943 shorts) | R22, signoff `--only` audit run | met |
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11).
 
-The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations, and no repair runs on the routed parasitics yet (R20's routed repair stops on a pin without an access point). After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) are of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree. Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
+The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations. The repair on the routed parasitics (R23) halved the failing endpoints but not the worst enable, whose last buffers drive wires that the repair sees unextracted; R24 delays the clocks of the late gates and registers instead (useful skew, `flow/scripts/eco_skew.tcl`). After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) were of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree, and the repair on the routed parasitics mended them (R23). Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
 
 The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. With the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test ran in one piece in R16, and every case gave its expected verdict; `scripts/check_floorplan.tcl` now passes chains and test enables through the hold cells, after it had failed every chain of R15's final database while the scan shift simulation of the same netlist passed.
 
