@@ -258,9 +258,10 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/d
 	  env time -f 'elapsed %e s, peak %M kB' openroad -no_init -exit -threads $(ROUTE_THREADS) \
 	  flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
-# A repair on the routed database: its own extracted parasitics, the useful
-# skew and the repair (eco.tcl, eco_skew.tcl) and the route of every net from
-# its guide (eco_route.sh, eco_route.tcl), each in a session of its own. The
+# A repair on the routed database: its own extracted parasitics, the repair
+# (eco.tcl; with ECO_SKEW=1 also the useful skew of eco_skew.tcl, run R24)
+# and the route of every net from its guide (eco_route.sh, eco_route.tcl),
+# each in a session of its own. The
 # router's thread count is pinned as for the detailed route. The final stage
 # reads the repaired route; ECO=0 has it read the detailed route instead.
 ECO ?= 1

@@ -1063,18 +1063,20 @@ since the estimates of the stages before it miss the long wires that the
 router lays (run R19: 279 pins above the slew limit and setup at SS of
 -179.4 ps on wires of up to 319 ps). The repair takes the fill out, buffers
 every output port that logic drives and every long input of the clock
-multiplexer's select gate, and then:
+multiplexer's select gate, and runs the resizer's slew repair, its setup
+repair bounded to 300 iterations, the slew repair again, and its hold repair
+with a margin of 8 ps and at most 1% more instances in buffers.
 
-- delays the clock of every gate and register on which a setup path at SS
-  ends below a margin of 10 ps, by a chain of the tree's ``BUFx12`` buffers
-  at its clock pin (useful skew, ``flow/scripts/eco_skew.tcl``), as far as
-  the paths that the delayed registers launch keep the margin, the delayed
-  registers stay within the bound on the spread of arrivals of section 11.1
-  less 10 ps at SS and at FF, and no delayed register is a port register;
-- runs the resizer's slew repair, its setup repair bounded to 300
-  iterations, the slew repair again, and its hold repair with a margin of
-  8 ps and at most 2% more instances in buffers, which also mends the hold
-  misses that the later clocks make.
+With ``ECO_SKEW=1`` it first delays the clock of every gate and register on
+which a setup path at SS ends below a margin of 10 ps, by a chain of the
+tree's ``BUFx12`` buffers at its clock pin (useful skew,
+``flow/scripts/eco_skew.tcl``), as far as the paths that the delayed
+registers launch keep the margin, the delayed registers stay within the
+bound on the spread of arrivals of section 11.1 less 10 ps at SS and at FF,
+and no delayed register is a port register; the hold repair may then add
+2%. It is off by default: in run R24 the chains' wires, unextracted while
+the step and the repair ran, took the spread to 176.8 ps at SS and hold at
+FF to -26.2 ps after the route.
 
 It holds every unchanged cell in place, puts the fill back where no new or
 resized cell covers it, routes the touched nets globally, and then routes

@@ -10,9 +10,9 @@ R23 Repair on the routed database, every net routed again from guides
 R23 takes R22's routed database (``5_2_route.odb``, commit 1d0aa39, RTL of
 831ba2e) through the repair on the routed parasitics (``make eco``), in a
 build folder of its own, and then through the final stage and the GDS
-(``make gds ECO=1``). In the flow of the commit that records it, R23 is
-``make eco gds BUILD_DIR=build/ipe-eco ECO_SKEW=0 ECO_HOLD_BUFFER_PERCENT=1``
-(the useful skew of R24 and its larger hold budget came after). Netlist, floorplan, placement, clock tree and routes
+(``make gds ECO=1``). In the flow as committed after R24, R23 is what
+``make eco gds`` gives with its defaults (the useful skew of R24 stays off
+unless ``ECO_SKEW=1``). Netlist, floorplan, placement, clock tree and routes
 up to ``5_2_route.odb`` are R22's. Its causes are R22's signoff figures
 (runs/R22, section 4): setup at SS of -77.5 ps (630 endpoints), hold at FF
 of -11.0 ps (84 endpoints), 84 slew misses at SS, and no repair on routed

@@ -21,7 +21,8 @@ are those of their final stage, with extracted parasitics and the flow's
 constraints; R21's hold is at SS (-23.7 ps at FF), R22's at FF (+12.8 ps at
 SS). R23 is R22's routed database repaired on its own parasitics and routed
 again; its figures are those of its final stage, hold at FF (+16.2 ps at
-SS). Area is the synthesized area of cells and macros. Hold, overflow and
+SS). R24 repeats R23 with useful skew; its figures likewise, hold at FF
+(+1.6 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last run that recorded them: R17's runs of their own, and
@@ -56,6 +57,7 @@ R20    831ba2e           repair, route fails  159,015    -86.0     -18,635      
 R21    831ba2e           signoff, partial     159,015    -152.7    -42,051        -3.2    0         0       56,520
 R22    831ba2e           signoff, partial     159,015    -92.8     -25,506        -10.6   0         0       56,520
 R23    831ba2e           signoff, partial     159,015    -96.2     -9,716         0.0     0         0       56,520
+R24    831ba2e           signoff, partial     159,015    -56.1     -516           -26.2   0         0       56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.

@@ -213,8 +213,12 @@ puts "eco: $port_buffers output ports buffered"
 
 # Delay buffers ahead of the clock pins of late gates and registers
 # (eco_skew.tcl), ahead of the repair, so that the slew repair sees the new
-# clock nets and the hold repair the later captures. ECO_SKEW=0 leaves it out.
-if {![info exists ::env(ECO_SKEW)] || $::env(ECO_SKEW) ne "0"} {
+# clock nets and the hold repair the later captures. Off by default
+# (ECO_SKEW=1 turns it on): in R24 the chains' wires, which the repair sees
+# unextracted, took the spread of register arrivals to 176.8 ps at SS against
+# the bound of 120 ps, and hold at FF to -26.2 ps.
+set use_skew [expr {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW) eq "1"}]
+if {$use_skew} {
   source flow/scripts/eco_skew.tcl
 }
 
@@ -253,9 +257,9 @@ set hold_margin 8
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-# The useful skew moves captures later, so the hold repair may add up to 2% of
-# the instances in buffers (R23, without it: 855 buffers, under 1%).
-set hold_buffers 2
+# The useful skew moves captures later, so with it the hold repair may add up
+# to 2% of the instances in buffers (R24: 3,656), else 1% (R23: 855).
+set hold_buffers [expr {$use_skew ? 2 : 1}]
 if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)]} {
   set hold_buffers $::env(ECO_HOLD_BUFFER_PERCENT)
 }

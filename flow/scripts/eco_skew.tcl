@@ -4,7 +4,10 @@
 # or clock gate is delayed where the paths that it launches have room
 # ==============================================================================
 
-# Sourced by eco.tcl once the route's parasitics and the flow SDC are read.
+# Sourced by eco.tcl once the route's parasitics and the flow SDC are read,
+# with ECO_SKEW=1 only. Its one run (R24) judged the chains' delays with
+# their wires unextracted, and after the route the delayed registers came up
+# to 70 ps later than planned: the spread bound and hold at FF were missed.
 # The setup misses that are left after the route are clock-gate enables and
 # register inputs at the end of the lanes' frame logic and of the leg-best
 # queue's read select (R22, R23), logic that the resizer no longer shortens.

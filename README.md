@@ -4,17 +4,18 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R22">
+<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R23">
 
-The second picture shows the routed block of run R22 (`make image-final`), on the adopted floorplan with a hub of 165 um, after a detailed route that ended with no violation.
+The second picture shows the routed block of run R23 (`make image-final`), on the adopted floorplan with a hub of 165 um, after the repair on its routed parasitics and a new route of every net that ended with no violation.
 
 The first picture shows the placed block of run R18 (`make image`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um: lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs:
+The block is **not signed off**. The RTL is frozen at commit 831ba2e (specification, section 8.2): its netlist gives the outline of 691.20 x 172.80 um (119,439 um2) at 51.77% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R22_split_clock_gates.rst` hold the records. The figures below come from these runs; R23's and R24's repair scripts are those of commit da4caa2, where the useful skew was still on by default (R23 ran before it was written), and this commit only turns it off by default:
 
-- Run R23 is the block's current layout: R22's routed database repaired on its own extracted parasitics and routed again from its guides (`make eco` and `make gds` in a build folder of their own, with `ECO_SKEW=0 ECO_HOLD_BUFFER_PERCENT=1`: this commit's flow without the useful skew that R24 adds). Signoff judged slack and electrical on it (`signoff run -D build=build/ipe-eco --only slack,electrical -j 8`, signoff 1.6d): setup at SS -83.1 ps (233 endpoints, -4.1 ns), hold -0.5 ps at FF on one SRAM data pin, 3 slew misses at SS; R22 had -77.5 ps (630 endpoints, -14.5 ns), -11.0 ps at FF (84) and 84 slew misses (`runs/R23_routed_repair.rst`). The project's own checks pass on R23.
+- Run R23 is the block's current layout: R22's routed database repaired on its own extracted parasitics and routed again from its guides (`make eco` and `make gds` with the flow's defaults, in a build folder of its own). Signoff judged slack and electrical on it (`signoff run -D build=build/ipe-eco --only slack,electrical -j 8`, signoff 1.6d): setup at SS -83.1 ps (233 endpoints, -4.1 ns), hold -0.5 ps at FF on one SRAM data pin, 3 slew misses at SS; R22 had -77.5 ps (630 endpoints, -14.5 ns), -11.0 ps at FF (84) and 84 slew misses (`runs/R23_routed_repair.rst`). The project's own checks pass on R23.
+- Run R24 repeats R23 with useful skew (`ECO_SKEW=1`, `flow/scripts/eco_skew.tcl`): a chain of the tree's buffers at the clock pin of each late gate and register. Signoff (`--only slack,electrical -j 8`): setup at SS -41.9 ps (11 endpoints, -0.15 ns), but hold -11.0 ps at TT (27) and -26.0 ps at FF (168) and 12 slew misses at SS; the project's clock_skew check fails (spread 176.8 ps at SS against 120), since the chains were timed with their wires unextracted. R24 is not adopted and the step is off by default (`runs/R24_useful_skew.rst`).
 - Run R22 (a clean rebuild from synthesis to GDS from commit 1d0aa39, `make gds THREADS=8 ROUTE_THREADS=14`: clock gates split into copies of at most 24 registers, the tree built on their clock net alone, repair on the global route) was judged by the layout checks (placement, structure, equiv, routing, drc, macros, grid, rtl, size: all pass) and, for the first time on a final database, by the constraint audits with LVS and crossings (`--only clocks,sdc,constrained,exceptions,lvs,crossings -j 8`, 9,159 s): sdc, constrained, exceptions, LVS and crossings pass; clocks fails on the clock slew at TT, 155 register clock pins above 60 ps (worst 75.7 ps), nearly all in the leg-best tables (`runs/R22_split_clock_gates.rst`, sections 6 and 7). Corners and parasitics were not run on R22 or R23 (they passed on R19).
 - Run R19 (flow of commit d48af5d) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7. R20's repair on R19's routed parasitics had no routed result: the route of only the touched nets stopped on pins without an access point (`runs/R20_routed_eco.rst`); R23 routes every net again instead.
 
@@ -37,20 +38,20 @@ No whole signoff run has ended on this machine (`signoff_run` in `signoff/pendin
 | Placed worst setup slack at SS (func, ideal clocks) | no worse than -59 ps (5% of 1,176 ps) | -0.6 ps after the repair stage (TNS -1.2 ps; -132.9 ps before) | R13 | met |
 | Starting utilization, outline | 52%, 4:1 | 691.20 x 172.80 um (4.0:1) at 51.77% | R13 | met |
 | Scan chains | 16, equal within one flop | 16 of 2,371 or 2,372 flops | R13 | met |
-| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells and split clock gates | R22 (and R16 to R21), `scripts/scan_shift.py` | met |
-| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 74.9 ps at SS, 59.9 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics, mean register arrival 719.8 ps at SS (R19: 90.0 and 81.7 ps; R17, first floorplan: 375.9 and 259.2 ps) | R22, `scripts/clock_skew.tcl` | met |
-| SRAM clock against the registers' mean (own bound) | within 40 ps | -20.5 ps at SS, +16.7 ps at FF on the final database (R19: -27.4 and +23.6 ps) | R22, `scripts/clock_skew.tcl` | met |
+| Scan shift through every chain (Verilator, scan cone of the netlist) | every chain passes | SCAN PASS 16 chains of 2,371 to 2,372 flops, 4,556 shifts, on the final netlist with its hold cells and split clock gates | R23 (and R16 to R22, R24), `scripts/scan_shift.py` | met |
+| Clock skew over registers and SRAMs (own bound) | at most 120 ps | 75.4 ps at SS, 60.4 ps at FF over 37,961 register and 22 SRAM clock pins on the final database with extracted parasitics, mean register arrival 715.7 ps at SS (R24, with useful skew: 176.8 and 128.5 ps, a miss; R19: 90.0 and 81.7 ps; R17, first floorplan: 375.9 and 259.2 ps) | R23, `scripts/clock_skew.tcl` | met |
+| SRAM clock against the registers' mean (own bound) | within 40 ps | -20.6 ps at SS, +16.9 ps at FF on the final database (R19: -27.4 and +23.6 ps) | R23, `scripts/clock_skew.tcl` | met |
 | Clock slew at register clock pins (TT) | at most 60 ps | 155 of 37,939 pins above, worst 75.7 ps (u_leg_best.g_table[0].entry_n[0][1508]/CLK), nearly all in the leg-best tables | R22, signoff `clocks` (audit run) | open |
 | Constraint audits (sdc, constrained, exceptions) | pass | pass in func, shift and capture on the final database | R22, signoff `--only` audit run | met |
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -130.7 ps (TNS -24.2 ns) after the bounded repair (R17: -109.9 ps, TNS -35.7 ns; R18, hub of 165 um: -123.8 ps, TNS -10.3 ns) | R22 | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +17.2 ps at SS, +5.9 ps at FF after 23,407 hold cells and the resizer (R18: +12.4 and +4.1 ps after 31,834 hold cells) | R22 | met |
 | Global-route overflow | 0 | 0, before and after the repair on its parasitics; on the first floorplan 152 after 20 extra iterations (R17) | R22 (and R18 to R21) | met |
 | Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads), and no rule violation, short or open (0 of 198,364 signal nets) in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow and signoff (`--only` layout run) | met |
-| Setup and hold at SS and FF with extracted parasitics | 0 ps | R23, signoff `--only slack,electrical`: setup -83.1 at SS in func and capture (233 of 81,660 endpoints, -4.1 ns in all), met at TT and FF and in shift; hold met at SS and TT, -0.5 at FF on one SRAM data pin in every mode; minimum pulse width met. R22: setup -77.5 (630 endpoints, -14.5 ns), hold -11.0 at FF (84); R21: -135.0 and -22.6. | R23, signoff | open |
+| Setup and hold at SS and FF with extracted parasitics | 0 ps | R23, signoff `--only slack,electrical`: setup -83.1 at SS in func and capture (233 of 81,660 endpoints, -4.1 ns in all), met at TT and FF and in shift; hold met at SS and TT, -0.5 at FF on one SRAM data pin in every mode; minimum pulse width met. R22: setup -77.5 (630 endpoints, -14.5 ns), hold -11.0 at FF (84); R21: -135.0 and -22.6. Best setup so far: R24 (not adopted), -41.9 at SS on 11 endpoints, with hold -26.0 at FF. | R23, signoff | open |
 | Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
-| No shape or via above M7 in the final GDS | none | none (39 layers, 239 cells in the final GDS) | R22, `scripts/check_gds_layers.py` | met |
-| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R22, `scripts/track_share.tcl` | met |
-| SLVT share of cells | at most 28% | 14.49% of 194,521 cells (final netlist); R19: 14.29% | R22, `scripts/check_slvt.py` | met |
+| No shape or via above M7 in the final GDS | none | none (39 layers, 243 cells in the final GDS) | R23, `scripts/check_gds_layers.py` | met |
+| Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R23, `scripts/track_share.tcl` | met |
+| SLVT share of cells | at most 28% | 15.29% of 195,433 cells (final netlist); R22: 14.49% | R23, `scripts/check_slvt.py` | met |
 | Slew and capacitance (Liberty and SDC limits) | none above | R23, signoff `--only slack,electrical`: 3 pins above the 320 ps slew limit at SS in every mode (worst place40710/A, 367.7 ps), none at TT and FF; no driver above its capacitance limit; every port buffered (`port_buffers`). R22: 84 at SS; R19: 204 at SS. | R23, signoff | open |
 | DRC (kit deck, sampled windows) | no class beyond a stock block's | none in 252 of 1,260 windows (R17: 14 rules, most in the first floorplan's congested spot) | R22, signoff (`--only` layout run); R19, whole run | met |
 | LVS (metal and vias traced to the pins) | no short or open | none on R22 (R17: 943 shorts) | R22, signoff `--only` audit run | met |
@@ -59,7 +60,7 @@ No whole signoff run has ended on this machine (`signoff_run` in `signoff/pendin
 
 The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11).
 
-The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations. The repair on the routed parasitics (R23) halved the failing endpoints but not the worst enable, whose last buffers drive wires that the repair sees unextracted; R24 delays the clocks of the late gates and registers instead (useful skew, `flow/scripts/eco_skew.tcl`). After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) were of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree, and the repair on the routed parasitics mended them (R23). Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
+The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations. The repair on the routed parasitics (R23) halved the failing endpoints but not the worst enable, whose last buffers drive wires that the repair sees unextracted; R24 delayed the clocks of the late gates and registers instead (useful skew, `flow/scripts/eco_skew.tcl`): -41.9 ps on 11 endpoints in signoff, at the cost of the tree's spread bound and of hold, so it stays off until its chains are timed with their wires. After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) were of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree, and the repair on the routed parasitics mended them (R23). Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
 
 The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of the netlist only (all scan flops, clock gates and the buffers on clock, `scan_en` and chain nets), because Verilator did not build the whole netlist in reasonable time. With the scan input of one flip-flop tied low (`--break-chain`) it fails on that flip-flop's chain. The project's own checks are each shown to fail on a bad input: `scripts/check_selftest.sh` (SLVT share, GDS layers, reduced kit; run in CI) and `scripts/selftest_layout.sh` (track share, floorplan and chains, clock skew and the scan shift through a broken chain, on damaged copies of the stage databases; run by `make signoff`). The layout self-test ran in one piece in R16, and every case gave its expected verdict; `scripts/check_floorplan.tcl` now passes chains and test enables through the hold cells, after it had failed every chain of R15's final database while the scan shift simulation of the same netlist passed.
 
