@@ -131,3 +131,36 @@ queue's count and read select. The registers behind the failing gates
 launch paths with 600 to 800 ps to spare at SS, and hold into them at FF
 has 5 to 16 ps (a timer session on this run's final database): their
 clocks can come later. R24 does that, for gates and registers alike.
+
+5 Whole signoff run
+===================
+
+A whole signoff run judged R23's final database, the first on this machine
+to end (``signoff run signoff/ipe.toml -D build=build/ipe-eco -j 12
+--record``, signoff 1.6d, commit d7d14b4, 11,931 s). It took about 75
+minutes to the timing checks, 110 minutes for the constraint audits of the
+three modes, one mode at a time, and 15 minutes more for routing.
+Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ipe (not signed off): 18 passed; open: bench, coverage, mutants,
+   gatesim, power, ir, slack, clocks, electrical, goals; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+Every failure stands in ``signoff/pending``. Lock, size, structure, design,
+placement, equiv, grid, LVS, rtl, DRC, crossings, parasitics, corners, sdc,
+constrained, exceptions, macros and routing pass. Slack and electrical give
+the figures of section 3. The workload run's update interval (8.20 cycles)
+keeps bench, coverage, mutants, gatesim, power, IR and goals open. The clocks
+check fails on the clock slew at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT: 74.976 ps (at most 60),
+     u_leg_best.g_table[0].entry_n[0][1701]$_DFF_P_/CLK; 185 of 37939 pins over
+
+R22's audit run had 155 pins over (75.7 ps). The tree is R22's, and the
+repair of R23 moved cells near the leg-best tables' gates. The run wrote its
+figures to ``runs/signoff.csv`` (wire length 1,975,400 um, cell area
+31,181 um², 245,913 timed endpoints).

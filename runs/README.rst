@@ -25,9 +25,8 @@ SS). R24 repeats R23 with useful skew; its figures likewise, hold at FF
 (+1.6 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them: R17's runs of their own, and
-the bench and wire length of R19's routing run (the whole runs on R17's and
-R19's databases write it only at their end, which neither reached). R19's
+figures of the last run that recorded them, the whole run on R23's final
+database (commit d7d14b4). R19's
 DRC count is the detailed router's own; signoff's routing check also finds
 no marker on R19.
 
@@ -56,7 +55,7 @@ R19    831ba2e           signoff, partial     159,015    -179.4    -50,353      
 R20    831ba2e           repair, route fails  159,015    -86.0     -18,635        +10.7   0                 56,520
 R21    831ba2e           signoff, partial     159,015    -152.7    -42,051        -3.2    0         0       56,520
 R22    831ba2e           signoff, partial     159,015    -92.8     -25,506        -10.6   0         0       56,520
-R23    831ba2e           signoff, partial     159,015    -96.2     -9,716         0.0     0         0       56,520
+R23    831ba2e           signoff, whole       159,015    -96.2     -9,716         0.0     0         0       56,520
 R24    831ba2e           signoff, partial     159,015    -56.1     -516           -26.2   0         0       56,520
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 

@@ -19,7 +19,7 @@ The block is **not signed off**. The RTL is frozen at commit 831ba2e (specificat
 - Run R22 (a clean rebuild from synthesis to GDS from commit 1d0aa39, `make gds THREADS=8 ROUTE_THREADS=14`: clock gates split into copies of at most 24 registers, the tree built on their clock net alone, repair on the global route) was judged by the layout checks (placement, structure, equiv, routing, drc, macros, grid, rtl, size: all pass) and, for the first time on a final database, by the constraint audits with LVS and crossings (`--only clocks,sdc,constrained,exceptions,lvs,crossings -j 8`, 9,159 s): sdc, constrained, exceptions, LVS and crossings pass; clocks fails on the clock slew at TT, 155 register clock pins above 60 ps (worst 75.7 ps), nearly all in the leg-best tables (`runs/R22_split_clock_gates.rst`, sections 6 and 7). Corners and parasitics were not run on R22 or R23 (they passed on R19).
 - Run R19 (flow of commit d48af5d) was judged by signoff in one whole run (signoff 1.6d, `-j 12 --record`, from commit 8232240), stopped in its constraint audits, and in a run of its own for macros, routing, levels, goals and faults (`--only`, `--record`): `runs/R19_decaps_full_route.rst`, section 7. R20's repair on R19's routed parasitics had no routed result: the route of only the touched nets stopped on pins without an access point (`runs/R20_routed_eco.rst`); R23 routes every net again instead.
 
-No whole signoff run has ended on this machine (`signoff_run` in `signoff/pending`): each check has judged the layout in runs of its own. Lock, size, design, structure, placement, equiv, rtl, crossings, grid, macros, routing (no marker, short or open), DRC (252 of 1,260 windows), LVS, sdc, constrained and exceptions pass (R22; parasitics and corners on R19); slack, electrical and clocks fail and stand in `signoff/pending` (`ipe:slack`, `ipe:electrical`, `ipe:clocks`); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); antenna, frozen, rebuilt, levels and faults are not applicable.
+The first whole signoff run on this machine judged R23 (`signoff run signoff/ipe.toml -D build=build/ipe-eco -j 12 --record`, signoff 1.6d, commit d7d14b4, 3 h 19 min): **SIGNOFF OPEN**, every failure in `signoff/pending` (`runs/R23_routed_repair.rst`, section 5). Lock, size, structure, design, placement, equiv, grid, LVS, rtl, DRC, crossings, parasitics, corners, sdc, constrained, exceptions, macros and routing pass; slack, electrical and clocks fail (`ipe:slack`, `ipe:electrical`, `ipe:clocks`: 185 register clock pins above 60 ps at TT); bench, coverage, mutants, gatesim, power, IR and goals are open on the workload run's update interval (8.20 cycles against 8.0); frozen, antenna, rebuilt, levels and faults are not applicable.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
