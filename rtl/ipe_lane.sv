@@ -442,10 +442,21 @@ module ipe_lane
   combination_t [5:0]  s2_combo_n;
   candidate_work_t [1:0] s2_work;
 
-  // Book write-back, the offer side and index in the quote registers
+  // Book write-backs. The newest S2 result stands in the result registers,
+  // with its offer side and index in the quote registers, and is pending
+  // when it changed the book. It moves on to the write-back registers, which
+  // alone drive the macro's data pins.
   logic                wb_valid;
+  logic                res_pending;
+  book_t               res_real_n;
+  out_level_t          res_bid_n;
+  logic                wb_pending;
   book_t               wb_real_n;
   out_level_t          wb_bid_n;
+  out_level_t          wb_offer_n;
+  logic [INDEX_W-1:0]  wb_index;
+  logic                wb_load;
+  logic                wb_hold_read;
 
   // Output credits
   logic [CREDIT_W-1:0] quote_free;
@@ -595,6 +606,7 @@ module ipe_lane
   logic                fv_blocked;
   logic                interlock;
   logic                credits_ok;
+  logic                a_quote_ok;
   logic                book_busy;
   logic                wb_write;
 
@@ -619,24 +631,36 @@ module ipe_lane
     end
   end
 
-  // A pending write-back waits for a book read of another strategy when S2
-  // is empty, since no new write-back can arrive behind it then.
+  // A pending write-back takes the book port when no book read wants it,
+  // when a pending result is about to be replaced by S2, or when the waiting
+  // book read is of a strategy with a pending write, which the read then
+  // waits for. A pending result moves on whenever the write-back registers
+  // are free or being written, so S2 never replaces it unwritten. Every term
+  // is a register, since the decision drives the macro's pins.
   always_comb begin
-    wb_write = wb_valid && !(!s2_valid && (a_x || a_wait) && a_pass.index != quote[1].index);
+    a_quote_ok   = !a_pass.quoting || quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2);
+    wb_valid     = wb_pending || res_pending;
+    wb_hold_read = (a_x || a_wait)
+                && ((wb_pending && a_pass.index == wb_index)
+                 || (res_pending && a_pass.index == quote[1].index));
+    wb_write     = wb_pending
+                && (!((a_x || a_wait) && a_quote_ok) || (res_pending && s2_valid) || wb_hold_read);
+    wb_load      = res_pending && (!wb_pending || wb_write);
   end
 
   // Read decisions, all from registers. An X read needs the X view free in
-  // the next cycle, the credits of its pass, and no older evaluation of the
-  // same strategy between its X read and S2, whose write-back the book read
-  // would miss. No X read is made during a guard overflow (see below).
+  // the next cycle, the candidate credits of its pass, and no older
+  // evaluation of the same strategy between its X read and S2, whose
+  // write-back the book read would miss. A quoting pass takes its two quote
+  // credits with its book read, which waits for them in stage A. No X read
+  // is made during a guard overflow (see below).
   always_comb begin
-    book_busy  = clearing || wb_write;
-    fv_blocked = (a_x || a_wait) && book_busy;
+    book_busy  = clearing || wb_write || wb_hold_read;
+    fv_blocked = (a_x || a_wait) && (book_busy || !a_quote_ok);
     quoting    = l_walk || !l_second;
     interlock  = !l_second && (((a_x || a_wait) && a_pass.index == l_index)
                             || (s1_valid && s1_pass.index == l_index));
-    credits_ok = (!quoting || quote_free + CREDIT_W'(quote_return) >= CREDIT_W'(2))
-              && candidate_free >= CREDIT_W'(2);
+    credits_ok = candidate_free >= CREDIT_W'(2);
     read_y     = l_valid && l_need_y && port_free && !fv_blocked;
     read_x     = l_valid && !l_need_y && port_free && !fv_blocked && !interlock && credits_ok
               && !guard_overflow;
@@ -704,7 +728,7 @@ module ipe_lane
     l_pass.ratio_y = cur_ratio_y;
     l_pass.enable  = cur_enable;
     l_pass.qty_cap = cur_qty_cap;
-    book_read      = (a_x || a_wait) && !book_busy;
+    book_read      = (a_x || a_wait) && !book_busy && a_quote_ok;
   end
 
   // Operation leg and pass
@@ -732,7 +756,7 @@ module ipe_lane
       a_y     <= read_y;
       a_full  <= full_write;
       a_merge <= merge_read;
-      a_wait  <= (a_x || a_wait) && book_busy;
+      a_wait  <= (a_x || a_wait) && !book_read;
     end
   end
 
@@ -1014,9 +1038,15 @@ module ipe_lane
                                  : {winner[1].generation, 1'b1, s2_index, winner[1].level});
       quote_n[1] <= ~{winner[1].generation, 1'b1, s2_index, winner[1].level};
     end
-    if (write_back) begin
-      wb_real_n <= ~s2_real;
-      wb_bid_n  <= ~winner[0];
+    if (s2_valid) begin
+      res_real_n <= ~s2_real;
+      res_bid_n  <= ~winner[0];
+    end
+    if (wb_load) begin
+      wb_real_n  <= res_real_n;
+      wb_bid_n   <= res_bid_n;
+      wb_offer_n <= ~{quote[1].generation, quote[1].level};
+      wb_index   <= quote[1].index;
     end
   end
 
@@ -1026,11 +1056,13 @@ module ipe_lane
   always_ff @(posedge clk) begin
     if (rst) begin
       quote_valid  <= 2'b00;
-      wb_valid     <= 1'b0;
+      res_pending  <= 1'b0;
+      wb_pending   <= 1'b0;
       eval_changed <= 1'b0;
     end else begin
       quote_valid  <= {changed[0] && changed[1], changed[0] || changed[1]};
-      wb_valid     <= write_back || (wb_valid && !wb_write);
+      res_pending  <= s2_valid ? write_back : (res_pending && !wb_load);
+      wb_pending   <= wb_load || (wb_pending && !wb_write);
       eval_changed <= changed != 2'b00;
     end
   end
@@ -1115,7 +1147,7 @@ module ipe_lane
     end else begin
       quote_return <= quote_credit;
       quote_free   <= quote_free
-                    - ((read_x && quoting) ? CREDIT_W'(2) : CREDIT_W'(0))
+                    - ((book_read && a_pass.quoting) ? CREDIT_W'(2) : CREDIT_W'(0))
                     + CREDIT_W'(quotes_unused) + CREDIT_W'(quote_return);
     end
   end
@@ -1281,11 +1313,11 @@ module ipe_lane
   always_comb begin
     book_ce              = clearing || wb_write || book_read;
     book_we              = clearing || wb_write;
-    book_addr            = clearing ? clear_addr : (wb_write ? quote[1].index : a_pass.index);
+    book_addr            = clearing ? clear_addr : (wb_write ? wb_index : a_pass.index);
     book_wdata           = '0;
     book_wdata.real_book = ~wb_real_n;
     book_wdata.out_bid   = ~wb_bid_n;
-    book_wdata.out_offer = {quote[1].generation, quote[1].level};
+    book_wdata.out_offer = ~wb_offer_n;
     if (clearing) begin
       book_wdata.real_book.bid.qty   = '0;
       book_wdata.real_book.offer.qty = '0;

@@ -48,7 +48,8 @@ module ipe_walker
 
   localparam int BANKS        = 4;
   localparam int ROW_W        = FANOUT_AW - 2;
-  localparam int SLOTS        = 2;
+  localparam int SLOTS        = 3;
+  localparam int FILL_W       = $clog2(SLOTS + 2);
   localparam int SLOT_ENTRIES = 2 * ENTRIES;
   localparam int POSITIONS    = SLOTS * SLOT_ENTRIES;
   localparam int CREDIT_W     = $clog2(DISPATCH_DEPTH + 1);
@@ -111,7 +112,8 @@ module ipe_walker
   logic [POSITIONS-1:0][INDEX_W-1:0]    slot_index;
   logic [SLOTS-1:0][LEG_W-1:0]          slot_leg;
   logic [SLOTS-1:0]                     slot_rescan;
-  logic                                 slot_older;
+  // slot_ahead[j][s]: the pair in slot j was loaded before the one in slot s
+  logic [SLOTS-1:0][SLOTS-1:0]          slot_ahead;
 
   // Lane side
   logic [N_LANES-1:0]                 credit_return;
@@ -163,6 +165,7 @@ module ipe_walker
 
   logic [SLOTS-1:0]      slot_busy;
   logic                  slot_room;
+  logic [FILL_W-1:0]     slot_fill;
   logic                  read_allowed;
   logic                  start_ready;
   logic                  bus_free;
@@ -188,7 +191,11 @@ module ipe_walker
     end
 
     // A read is issued only if its pair is sure to find a free slot
-    slot_room    = (2'(slot_busy[0]) + 2'(slot_busy[1]) + 2'(fetch_valid)) <= 2'd1;
+    slot_fill = FILL_W'(fetch_valid);
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_fill = slot_fill + FILL_W'(slot_busy[s]);
+    end
+    slot_room    = slot_fill <= FILL_W'(SLOTS - 1);
     read_allowed = slot_room && !sweep_active && !fanout_write_valid;
     start_ready  = read_allowed && !read_active;
     bus_free     = !broadcast_valid;
@@ -413,7 +420,7 @@ module ipe_walker
   fanout_entry_t [SLOT_ENTRIES-1:0]          fresh_entry;
   logic [SLOT_ENTRIES-1:0]                   fresh_pending;
   logic                                      accept;
-  logic                                      load_slot;
+  logic [SLOTS-1:0]                          load_slot;
 
   always_comb begin
     fanout_entry_t entry;
@@ -433,7 +440,8 @@ module ipe_walker
 
     accept    = fetch_valid && (fetch_first || !fetch_dead);
     list_end  = accept && (word_first.last || word_second.last);
-    load_slot = slot_busy[0];
+    // The lowest free slot takes the pair (one-hot)
+    load_slot = ~slot_busy & (slot_busy + SLOTS'(1));
   end
 
   // The pair read after the last word is still on its way when the end is
@@ -456,14 +464,15 @@ module ipe_walker
   logic [N_LANES-1:0][LEG_W-1:0]       walk_leg;
   logic [N_LANES-1:0]                  walk_rescan;
 
-  // Entries of the older pair go first, so a lane sees its list in order
+  // Entries of the oldest pair go first, so a lane sees its list in order
   for (genvar l = 0; l < N_LANES; l++) begin : g_select
     logic [POSITIONS-1:0]     match;
-    logic [SLOT_ENTRIES-1:0]  older_match;
-    logic [SLOT_ENTRIES-1:0]  younger_match;
+    logic [SLOTS-1:0]         slot_match;
+    logic [SLOTS-1:0]         slot_chosen;
+    logic [LEG_W-1:0]         chosen_leg;
+    logic                     chosen_rescan;
     logic [SLOT_ENTRIES-1:0]  chosen_match;
     logic [SLOT_ENTRIES-1:0]  chosen_first;
-    logic                     chosen_slot;
     logic [POSITIONS-1:0]     position;
     logic [INDEX_W-1:0]       index;
 
@@ -471,12 +480,32 @@ module ipe_walker
       for (int p = 0; p < POSITIONS; p++) begin
         match[p] = slot_pending[p] && slot_lane[p] == LANE_W'(l);
       end
-      older_match   = slot_older ? match[SLOT_ENTRIES +: SLOT_ENTRIES] : match[0 +: SLOT_ENTRIES];
-      younger_match = slot_older ? match[0 +: SLOT_ENTRIES] : match[SLOT_ENTRIES +: SLOT_ENTRIES];
-      chosen_slot   = (|older_match) ? slot_older : !slot_older;
-      chosen_match  = (|older_match) ? older_match : younger_match;
-      chosen_first  = chosen_match & (~chosen_match + SLOT_ENTRIES'(1));
-      position      = chosen_slot ? {chosen_first, SLOT_ENTRIES'(0)} : {SLOT_ENTRIES'(0), chosen_first};
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_match[s] = |match[s*SLOT_ENTRIES +: SLOT_ENTRIES];
+      end
+      chosen_leg    = '0;
+      chosen_rescan = 1'b0;
+      chosen_match  = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_chosen[s] = slot_match[s];
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j != s && slot_match[j] && slot_ahead[j][s]) begin
+            slot_chosen[s] = 1'b0;
+          end
+        end
+        if (slot_chosen[s]) begin
+          chosen_leg    = chosen_leg | slot_leg[s];
+          chosen_rescan = chosen_rescan | slot_rescan[s];
+          chosen_match  = chosen_match | match[s*SLOT_ENTRIES +: SLOT_ENTRIES];
+        end
+      end
+      chosen_first = chosen_match & (~chosen_match + SLOT_ENTRIES'(1));
+      position     = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_chosen[s]) begin
+          position[s*SLOT_ENTRIES +: SLOT_ENTRIES] = chosen_first;
+        end
+      end
 
       index = '0;
       for (int p = 0; p < POSITIONS; p++) begin
@@ -489,8 +518,8 @@ module ipe_walker
     assign walk_want[l]     = |match;
     assign walk_position[l] = position;
     assign walk_index[l]    = index;
-    assign walk_leg[l]      = slot_leg[chosen_slot];
-    assign walk_rescan[l]   = slot_rescan[chosen_slot];
+    assign walk_leg[l]      = chosen_leg;
+    assign walk_rescan[l]   = chosen_rescan;
   end
 
   logic [N_LANES-1:0]    strat_want;
@@ -525,27 +554,42 @@ module ipe_walker
   // A pair is always loaded into an empty slot
   always_comb begin
     slot_left  = slot_pending & ~slot_sent;
-    slot_fresh = load_slot ? {fresh_pending, SLOT_ENTRIES'(0)} : {SLOT_ENTRIES'(0), fresh_pending};
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_fresh[s*SLOT_ENTRIES +: SLOT_ENTRIES] = load_slot[s] ? fresh_pending : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_pending <= '0;
-      slot_older   <= 1'b0;
+      slot_ahead   <= '0;
     end else begin
       slot_pending <= accept ? slot_left | slot_fresh : slot_left;
+      // The loaded pair is younger than every other
       if (accept) begin
-        slot_older <= (|slot_left) ? !load_slot : load_slot;
+        for (int j = 0; j < SLOTS; j++) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (load_slot[j]) begin
+              slot_ahead[j][s] <= 1'b0;
+            end else if (load_slot[s]) begin
+              slot_ahead[j][s] <= 1'b1;
+            end
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      slot_leg[load_slot]    <= fetch_leg;
-      slot_rescan[load_slot] <= fetch_rescan;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (load_slot[s]) begin
+          slot_leg[s]    <= fetch_leg;
+          slot_rescan[s] <= fetch_rescan;
+        end
+      end
       for (int p = 0; p < POSITIONS; p++) begin
-        if (p / SLOT_ENTRIES == int'(load_slot)) begin
+        if (load_slot[p / SLOT_ENTRIES]) begin
           slot_lane[p]  <= fresh_entry[p % SLOT_ENTRIES].lane;
           slot_index[p] <= fresh_entry[p % SLOT_ENTRIES].index;
         end
