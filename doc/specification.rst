@@ -521,9 +521,14 @@ given below.
        update or a definition evaluation reads leg B once into the walk
        register and leg A once for each of its two passes.
    * - Strategy book
-     - Read in the cycle after the leg copy read. A changed word, or the word
-       of a strategy update with its new real book, is written back in the
-       cycle after stage S2, and that cycle takes priority over a read.
+     - Read in stage A, the cycle after the leg copy read, once the pass's two
+       quote credits are there. Every pass that reaches stage S2 leaves its
+       word in the result registers, where a changed word, or the word of a
+       strategy update with its new real book, is pending. A pending word
+       moves to the write-back registers when they are free or being written.
+       The write-back registers take the port in any cycle without a book
+       read, and ahead of a read when S2 is about to replace a pending word or
+       when the waiting read is of a strategy with a pending write.
    * - Definitions
      - Evaluation reads. A definition write arrives only while the block is
        idle, and the lane then evaluates that strategy once.
@@ -534,11 +539,15 @@ given below.
 A broadcast received in some cycle is visible to every leg copy read made for a
 dispatch entry received in the same cycle or later.
 
-The strategy book has no write-back queue and no forwarding. A lane does not
-issue an evaluation of a strategy while an earlier evaluation of the same
-strategy is between its book read and its write-back, so back-to-back
-evaluations of one strategy see each other's results, and so do back-to-back
-updates of one leg. A lane frees a dispatch entry, returning its credit, when
+The strategy book has a write-back queue of two words (the result registers
+and the write-back registers) and no forwarding. A lane does not issue an
+evaluation of a strategy while an earlier evaluation of the same strategy is
+between its leg copy read and stage S2, and a book read of a strategy with a
+pending write waits in stage A until that write is made. Back-to-back
+evaluations of one strategy therefore see each other's results, and so do
+back-to-back updates of one leg. Every term of the port decision is a register,
+and the result registers are loaded on every S2 pass, so the change decision
+of S2 drives no macro pin and no register enable. A lane frees a dispatch entry, returning its credit, when
 the entry issues.
 
 The book of a strategy update is held in the lane's update book slot, one per
@@ -559,7 +568,10 @@ list is a run of consecutive words, each holding five entries of 12 bits
 list of F strategies takes ⌈F/5⌉ words however its strategies are spread over
 the lanes. The 3,072 leg memberships of 1,536 strategies need at most (3,072 +
 4 × 64) / 5 words, that is 665 of the 1,024. The walker reads up to two words
-per cycle and dispatches up to one entry per lane per cycle.
+per cycle and dispatches up to one entry per lane per cycle. It holds up to
+three word pairs. A lane takes its next entry from the oldest pair that holds
+one for it, so each lane sees each list in order, and a pair is read only when
+it is sure to find a free slot.
 
 A list is changed by writing the new list to unused words and then switching
 the leg's table entry in one write. A walk uses the table entry that it read
@@ -639,12 +651,36 @@ leg copy allows at most one best change per update at E = 24. The walker reads
 a list of 24 entries as 5 words in 3 cycles and dispatches it in 4 cycles when
 the list is balanced over the lanes.
 
-The workload run of run R11 measured E = 25.80, c = 0.31 and k = 0.49, and an
-update interval of 8.20 cycles, which misses the limit of 8.0. The rate is
-held back by the walker, which starts one walk at a time and waits while a
-lane drains its share of a list, and by each lane's leg-copy port, which
-broadcasts take first and walk-register switches use again. Each lane starts
-an evaluation in about 52% of the cycles.
+The workload run of runs R11 to R23 measured E = 25.80, c = 0.31 and k = 0.49,
+and an update interval of 8.20 cycles, which missed the limit of 8.0. Counted
+cycle by cycle over the workload window by ``scripts/stall_probe.sh`` (run
+R25, seed 0, mean of the six lanes), each lane's L stage was busy in 98% of the
+cycles, and its cycles went to:
+
+==========================================  ===========  ===========
+Use of a lane's L stage                     Before R25   Since R25
+==========================================  ===========  ===========
+Cycles in the window                        7,854        7,589
+X reads (one per pass)                      53.1%        55.2%
+Y reads into the walk register              15.3%        15.9%
+Broadcast writes and read-modify-writes     21.3%        22.0%
+Stage A waiting (book port, quote credits)  4.5%         4.9%
+Waits at L for credits                      4.2%         0.6%
+Interlock                                   0.1%         0.0%
+Idle, waiting for the walker                1.5%         1.4%
+==========================================  ===========  ===========
+
+The lanes, not the walker, set the rate. Since run R25 a book write-back no
+longer displaces a book read while another cycle is free (section 4.3), a
+pass takes its quote credits in stage A, one cycle later than before, and the
+walker holds three word pairs instead of two. The workload run then gives
+7.94 cycles at E = 26.01 (seed 0, the draw that sign-off runs). The rate
+follows E at about 0.31 cycles per evaluation: the other draws of the
+workload (seeds 1 to 5) have E = 26.7 to 27.7, above the 24 of the
+requirement, and give 8.24 to 8.56 cycles, which miss the limit. At E = 24
+the same rate would be about 7.4 cycles. Deeper quote queues (10 or 12
+credits a lane) gave 7.76 to 7.88 cycles at seed 0, but took the block over
+the locked cell ceiling of 150,000 (run R25).
 
 
 6 Clocks and reset
