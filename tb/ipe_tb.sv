@@ -183,6 +183,11 @@ module ipe_tb;
   bit           watch_side      = 1'b0;
   level_t       watch_log       [$];
 
+  // Implied-out quotes of one watched strategy side in order of arrival
+  int           watch_id        = -1;
+  bit           watch_id_side   = 1'b0;
+  out_level_t   watch_id_log    [$];
+
   // Sequences that start from their own reset report a failure and let the
   // run go on with the next sequence
   bit           deferring       = 1'b0;
@@ -240,6 +245,9 @@ module ipe_tb;
   localparam int SEQ_DEFINITIONS          = 6;
   localparam int SEQ_DEFINITION_MEETS     = 7;
   localparam int SEQ_HELD_CANDIDATES      = 8;
+  localparam int SEQ_DEFINITION_BEHIND    = 9;
+  localparam int SEQ_GUARD_OVERFLOW       = 10;
+  localparam int SEQ_NEGATIVE_PRICES      = 11;
   localparam longint TOP           = 64'sd2147483647;
   localparam longint BOTTOM        = -64'sd2147483648;
 
@@ -399,6 +407,7 @@ module ipe_tb;
       for (int id = 0; id < MODEL_IDS; id++)
         untouched[id] = 1'b0;
       watch_log.delete();
+      watch_id_log.delete();
       for (int w = 0; w < 1024; w++)
         fanout[w] = '0;
       fanout_next   = 0;
@@ -730,6 +739,8 @@ module ipe_tb;
                        level_text(quote.level), quote.generation));
       value.generation = quote.generation;
       value.level      = quote.level;
+      if (id == watch_id && quote.side == watch_id_side)
+        watch_id_log.push_back(value);
       if (quote.side)
         last_out_offer[id] = value;
       else
@@ -1958,6 +1969,9 @@ module ipe_tb;
       for (int lane = 0; lane < MODEL_LANES; lane++)
         run_sequence($sformatf("conflation in lane %0d at a held strat_out", lane), SEQ_HELD_CONFLATION, lane);
       run_sequence("candidate queue of lane 4 filled behind a held leg_out", SEQ_HELD_CANDIDATES, 4);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        run_sequence($sformatf("withdrawal behind five unanswered candidates of lane %0d", lane),
+                     SEQ_GUARD_OVERFLOW, lane);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2213,6 +2227,7 @@ module ipe_tb;
       run_sequence("lists moved under a walk stalled midway", SEQ_LIST_MOVED, 12);
       run_sequence("definition writes among updates", SEQ_DEFINITIONS);
       run_sequence("definition write meeting a strategy update", SEQ_DEFINITION_MEETS);
+      run_sequence("definition write queued behind a walk", SEQ_DEFINITION_BEHIND);
     endtask
 
     static task automatic wait_leg_accepts(longint target, int limit);
@@ -2337,6 +2352,7 @@ module ipe_tb;
         settle_and_check($sformatf("limits round %0d", round));
       end
       check_bests("limits end");
+      run_sequence("negative leg prices at ratios 2 and 3", SEQ_NEGATIVE_PRICES);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2444,6 +2460,7 @@ module ipe_tb;
       disable fork;
       deferring = 1'b0;
       watch_leg = -1;
+      watch_id  = -1;
       if (!sequence_failed)
         $display("SEQUENCE PASS %s", label);
     endtask
@@ -2458,6 +2475,9 @@ module ipe_tb;
         SEQ_HELD_CONFLATION:      held_conflation(first);
         SEQ_DEFINITION_MEETS:     definition_meets_update();
         SEQ_HELD_CANDIDATES:      candidates_behind_held_leg_out(first);
+        SEQ_DEFINITION_BEHIND:    definition_behind_walk();
+        SEQ_GUARD_OVERFLOW:       withdrawal_behind_held_candidates(first);
+        SEQ_NEGATIVE_PRICES:      negative_prices();
         default:                  definitions_among_updates();
       endcase
     endtask
@@ -2473,6 +2493,21 @@ module ipe_tb;
       text = "";
       foreach (watch_log[i])
         text = {text, (i == 0) ? "" : ", ", level_text(watch_log[i])};
+      return (text == "") ? "nothing" : text;
+    endfunction
+
+    static function automatic void watch_strategy(int id, bit side);
+      watch_id      = id;
+      watch_id_side = side;
+      watch_id_log.delete();
+    endfunction
+
+    static function automatic string watch_strategy_text();
+      string text;
+      text = "";
+      foreach (watch_id_log[i])
+        text = {text, (i == 0) ? "" : ", ",
+                $sformatf("%s gen %0d", level_text(watch_id_log[i].level), watch_id_log[i].generation)};
       return (text == "") ? "nothing" : text;
     endfunction
 
@@ -2605,17 +2640,19 @@ module ipe_tb;
     // Sequence: lists moved while a walk is stalled
     //--------------------------------------------------------------------------
 
-    // Leg 24 is in 40 strategies of lane 1 and its list stands alone at words
-    // 600 to 607. strat_out is held, so a walk of leg 24 stalls, while leg 24's
-    // list moves to words 300 on and leg 25's list (12 strategies over all
-    // lanes, one entry to a word) is written over words 600 to 611. strat_out
-    // may be let go for a few cycles first, to stall the walk further on.
+    // Leg 24 is in 80 strategies of lane 1 and its list stands alone at words
+    // 600 to 615, more than the walker and the lane queue hold, so a stalled
+    // walk still has words of it to read. strat_out is held, so a walk of leg
+    // 24 stalls, while leg 24's list moves to words 300 on and leg 25's list
+    // (12 strategies over all lanes, one entry to a word) is written over
+    // words 600 to 611. strat_out may be let go for a few cycles first, to
+    // stall the walk further on.
     static task automatic list_moved_under_walk(int released);
       int          others [$];
       logic [31:0] evaluations;
 
-      for (int k = 0; k < 40; k++)
-        define(strategy_id(1, 100 + k), 24, 30 + k % 6, 1, 1, 1000);
+      for (int k = 0; k < 80; k++)
+        define(strategy_id(1, k), 24, 30 + k % 6, 1, 1, 1000);
       for (int k = 0; k < 12; k++) begin
         define(strategy_id(k % MODEL_LANES, 150 + k), 25, 36 + k % 4, 1, 1, 1000);
         others.push_back(strategy_id(k % MODEL_LANES, 150 + k));
@@ -2642,9 +2679,9 @@ module ipe_tb;
       end
       void'(send_status(STS_COUNTERS_B, 0, 1'b0));
       wait_responses();
-      require(strat_out_valid === 1'b1 && counters_b[0] != evaluations && counters_b[0] - evaluations < 40,
-              $sformatf("walk not stalled part way, %0d of 40 strategies evaluated", counters_b[0] - evaluations));
-      $display("%s: walk of leg 24 stalled after %0d of 40 evaluations", sequence_label, counters_b[0] - evaluations);
+      require(strat_out_valid === 1'b1 && counters_b[0] != evaluations && counters_b[0] - evaluations < 80,
+              $sformatf("walk not stalled part way, %0d of 80 strategies evaluated", counters_b[0] - evaluations));
+      $display("%s: walk of leg 24 stalled after %0d of 80 evaluations", sequence_label, counters_b[0] - evaluations);
 
       foreach (others[i])
         untouched[others[i]] = 1'b1;
@@ -2653,6 +2690,8 @@ module ipe_tb;
       steps(300);
       outputs_ready();
       settle_and_check("lists moved");
+      require(counters_b[0] - evaluations == 80,
+              $sformatf("stalled walk of leg 24 evaluated %0d, its old list holds 80", counters_b[0] - evaluations));
       foreach (others[i])
         untouched[others[i]] = 1'b0;
 
@@ -2660,8 +2699,8 @@ module ipe_tb;
       evaluations = counters_b[0];
       send_leg(24, make_book(1000, 100, 1004, 100));
       settle_and_check("walk of the new list of leg 24");
-      require(counters_b[0] - evaluations == 40,
-              $sformatf("walk of leg 24 evaluated %0d, its list holds 40", counters_b[0] - evaluations));
+      require(counters_b[0] - evaluations == 80,
+              $sformatf("walk of leg 24 evaluated %0d, its list holds 80", counters_b[0] - evaluations));
       evaluations = counters_b[0];
       send_leg(25, make_book(2001, 100, 2003, 100));
       settle_and_check("walk of the new list of leg 25");
@@ -2950,6 +2989,130 @@ module ipe_tb;
         end
         settle_and_check($sformatf("strategy update %0d cycles after the definition write", offset));
       end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: a definition write queued behind a walk
+    //--------------------------------------------------------------------------
+
+    // Leg 24 is in 31 strategies of lane 1, and S = 24 - 25 is the last of
+    // them, so a walk of leg 24 reaches S about thirty cycles after it starts.
+    // A new cap for S follows the leg update on leg_in at once. The walk must
+    // price S with the old cap, and only the evaluation of the write with
+    // the new one.
+    static task automatic definition_behind_walk();
+      int s;
+
+      for (int k = 0; k < 30; k++)
+        define(strategy_id(1, 100 + k), 24, 30 + k % 6, 1, 1, 1000);
+      s = strategy_id(1, 130);
+      define(s, 24, 25, 1, 1, 1000);
+      write_lists(0);
+      send_leg(24, make_book(100, 50, 110, 50));
+      send_leg(25, make_book(40, 50, 45, 50));
+      settle_and_check("opening");
+
+      watch_strategy(s, 1'b0);
+      send_leg(24, make_book(101, 50, 110, 50));
+      define(s, 24, 25, 1, 1, 20);
+      settle_and_check("cap written behind the walk");
+      require(watch_id_log.size() == 2 &&
+              watch_id_log[0].level == make_level_of(56, 50) && watch_id_log[0].generation == 2'd1 &&
+              watch_id_log[1].level == make_level_of(56, 20) && watch_id_log[1].generation == 2'd1,
+              $sformatf("strategy 1.130 bids quoted %s, expected 56 x 50 gen 1, 56 x 20 gen 1",
+                        watch_strategy_text()));
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: a withdrawal behind more candidates than the guard names
+    //--------------------------------------------------------------------------
+
+    // W0 to W4 = (10 + k) - 20 in the given lane each bid for leg 10 + k, the
+    // only candidate of their updates. T = 42 - 43 in the next lane first
+    // fills the leg egress behind a held leg_out, so the five candidates stay
+    // unanswered. W4 then withdraws its bid while the lane's leg copy still
+    // shows leg 14 without a best, and the empty candidate of that evaluation
+    // must still reach the table.
+    static task automatic withdrawal_behind_held_candidates(int lane);
+      int ids [5];
+      int t;
+
+      t = strategy_id((lane + 1) % MODEL_LANES, 41);
+      define(t, 42, 43, 1, 1, 1000);
+      for (int k = 0; k < 5; k++) begin
+        ids[k] = strategy_id(lane, 50 + k);
+        define(ids[k], 10 + k, 20, 1, 1, 1000);
+      end
+      write_lists(0);
+      send_leg(20, make_book(50, 100, 0, 0));
+      send_leg(42, make_book(300, 50, 310, 50));
+      send_leg(43, make_book(100, 50, 110, 50));
+      send_strat(t, make_book(180, 10, 230, 10));
+      settle_and_check("opening");
+
+      leg_out_mode = READY_OFF;
+      for (int k = 1; k <= 2; k++)
+        send_strat(t, make_book(180 + k, 10, 230 - k, 10));
+      steps(200);
+      foreach (ids[k])
+        send_strat(ids[k], make_book(5 + k, 10, 0, 0));
+      steps(200);
+      send_strat(ids[4], '0);
+      steps(200);
+      require(leg_out_valid === 1'b1, "nothing waiting at the held leg_out");
+      outputs_ready();
+      settle_and_check("released");
+      check_bests("released");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: negative leg prices at ratios 2 and 3
+    //--------------------------------------------------------------------------
+
+    // Legs 0-5 trade near -400,000,000 and legs 6-11 near -3,000. Each lane
+    // holds six strategies that pair the two groups at ratios 1:2, 2:1, 1:3,
+    // 3:1, 2:3 and 3:2, so that every lane doubles and triples negative
+    // prices of both its legs, in walks of either leg and in strategy updates.
+    static task automatic negative_prices();
+      int ratios [6][2] = '{'{1, 2}, '{2, 1}, '{1, 3}, '{3, 1}, '{2, 3}, '{3, 2}};
+      int ids    [$];
+      int id;
+      int leg;
+
+      for (int x = 0; x < NUM_LEGS; x++)
+        fair[x] = (x < 6) ? -400000000 + 1000 * x : -3000 - 40 * x;
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        foreach (ratios[j]) begin
+          id = strategy_id(lane, 60 + j);
+          if ((lane + j) % 2 == 0)
+            define(id, (lane + j) % 6, 6 + j, ratios[j][0], ratios[j][1], 500);
+          else
+            define(id, 6 + j, (lane + j) % 6, ratios[j][0], ratios[j][1], 500);
+          ids.push_back(id);
+        end
+      write_lists(0);
+      for (int x = 0; x < 12; x++)
+        send_leg(x, quoted_book(fair[x], 2));
+      foreach (ids[i])
+        send_strat(ids[i], make_book(spread_value(ids[i]) - 3, 20, spread_value(ids[i]) + 3, 20));
+      settle_and_check("opening");
+      check_bests("opening");
+
+      for (int round = 0; round < 4; round++) begin
+        repeat (40) begin
+          if (chance(50)) begin
+            leg = random_range(0, 11);
+            send_leg(leg, make_book(fair[leg] - random_range(0, 4), random_range(0, 60),
+                                    fair[leg] + random_range(0, 4), random_range(0, 60)));
+          end else begin
+            id = ids[random_range(0, ids.size() - 1)];
+            send_strat(id, make_book(spread_value(id) - random_range(-2, 6), random_range(0, 30),
+                                     spread_value(id) + random_range(-2, 6), random_range(0, 30)));
+          end
+        end
+        settle_and_check($sformatf("round %0d", round));
+      end
+      check_bests("end");
     endtask
 
   endclass
