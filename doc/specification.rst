@@ -91,7 +91,8 @@ long axis and the lanes to either side of them (section 9).
    * - Clock gates
      - ``ipe_clock_gate``
      - ``ICGx1_ASAP7_75t_R`` with ``scan_en`` as test enable; split and
-       sized to ``ICGx4_ASAP7_75t_SL`` by the tree stage (section 11.1)
+       sized to ``ICGx4_ASAP7_75t_SL`` or ``ICGx8DC_ASAP7_75t_SL`` by the
+       tree stage (section 11.1)
      - none
    * - SRAM wrappers
      - ``ipe_sram_256x64``, ``ipe_sram_256x256``, ``ipe_sram_64x256``
@@ -1063,9 +1064,14 @@ mode all ports have 50% of the 10 ns period.
 The tree starts at the clock multiplexer and is built of SLVT ``BUFx12``
 buffers, routed on M4 to M7. The 515 clock gates that synthesis inserts, up
 to 811 registers each, are split before the tree is built into copies of at
-most 24 registers within 50 um (half perimeter), each an
-``ICGx4_ASAP7_75t_SL`` at its registers' centre on the gate's clock, enable
-and scan enable (2,252 gates in run R22). The tree is built on the gates'
+most 24 registers within 50 um (half perimeter), each at its registers'
+centre on the gate's clock, enable and scan enable (2,252 gates in run R22).
+A copy of at least 16 registers over at least 30 um is an
+``ICGx8DC_ASAP7_75t_SL`` and every other one an ``ICGx4_ASAP7_75t_SL`` (since
+run R25): in R22, ICGx4 copies of 23 or 24 registers over 42 to 47 um gave
+their registers a clock slew of 91 to 98 ps at SS and up to 75.7 ps at TT,
+above the limit of 60 ps, and the ICGx8DC has half the ICGx4's output
+transition at the same load. The tree is built on the gates'
 clock net alone, so that each gate drives its registers with no buffer below
 it and its clock pin comes only the gate's own delay before them: with
 buffers below the gates, their clock pins led the launching registers of

@@ -45,14 +45,27 @@ proc split_points {points max_size max_span} {
                  [split_points [lrange $sorted $cut end] $max_size $max_span]]
 }
 
-# Splits and sizes every gate; returns the gates' clock nets.
-proc split_clock_gates {max_size max_span master_name} {
+# Splits and sizes every gate; returns the gates' clock nets. A copy whose
+# group has at least strong_size registers over at least strong_span um (half
+# perimeter) gets strong_name: in R22, ICGx4 copies of 23 or 24 registers over
+# 42 to 47 um gave 91 to 98 ps of clock slew at SS and up to 75.7 ps at TT,
+# above the limit of 60 ps, where ICGx8DC has half the output transition at
+# the same load.
+proc split_clock_gates {max_size max_span master_name {strong_name ""} {strong_size 0} {strong_span 0}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "clock_gates: no master $master_name"
   }
+  set strong "NULL"
+  if {$strong_name ne ""} {
+    set strong [[ord::get_db] findMaster $strong_name]
+    if {$strong eq "NULL"} {
+      error "clock_gates: no master $strong_name"
+    }
+  }
+  set strong_copies 0
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -97,13 +110,26 @@ proc split_clock_gates {max_size max_span master_name} {
       }
       set cx [expr {$sx / [llength $group]}]
       set cy [expr {$sy / [llength $group]}]
+      set gx {}
+      set gy {}
+      foreach point $group {
+        lappend gx [lindex $point 1]
+        lappend gy [lindex $point 2]
+      }
+      set span [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]
+                      + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+      set copy_master $master
+      if {$strong ne "NULL" && [llength $group] >= $strong_size && $span >= $strong_span * $dbu} {
+        set copy_master $strong
+        incr strong_copies
+      }
       if {$index == 0} {
         # The gate itself keeps the first group.
         set copy $gate
-        $gate swapMaster $master
+        $gate swapMaster $copy_master
       } else {
         set name "[$gate getName]_split_$index"
-        set copy [odb::dbInst_create $block $master $name]
+        set copy [odb::dbInst_create $block $copy_master $name]
         set net [odb::dbNet_create $block "${name}_gclk"]
         $net setSigType CLOCK
         [$copy findITerm CLK] connect $clk
@@ -122,6 +148,6 @@ proc split_clock_gates {max_size max_span master_name} {
       incr index
     }
   }
-  puts "clock_gates: [llength $gates] gates, the largest with $largest registers, $copies copies added; all are $master_name of at most $max_size registers over $max_span um"
+  puts "clock_gates: [llength $gates] gates, the largest with $largest registers, $copies copies added; each drives at most $max_size registers over $max_span um; $strong_copies of them are $strong_name (at least $strong_size registers over $strong_span um), the rest $master_name"
   return [dict keys $clock_nets]
 }

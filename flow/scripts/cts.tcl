@@ -28,7 +28,7 @@ if {[info exists ::env(CLOCK_GATE_SINKS)]} {
 }
 set tree_nets {}
 if {$clock_gate_sinks > 0} {
-  set tree_nets [split_clock_gates $clock_gate_sinks 50 ICGx4_ASAP7_75t_SL]
+  set tree_nets [split_clock_gates $clock_gate_sinks 50 ICGx4_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL 16 30]
   global_connect
   detailed_placement
 }
