@@ -170,10 +170,10 @@ ci-flow: $(BUILD_DIR)/$(CI_STAGE).odb
 early: $(BUILD_DIR)/3_3_place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/3_3_place.odb --out build/signoff-early
 
-# Mutants join once every run of the bench passes: a mutant draw needs a
-# clean bench to count as caught. Coverage runs from RTL freeze on.
+# Coverage and the mutant draw run with the bench, since every bench run
+# passes (from run R25).
 bench:
-	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 xcheck:
 	scripts/xcheck.sh --out build/xcheck
