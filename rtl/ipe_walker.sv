@@ -112,8 +112,8 @@ module ipe_walker
   logic [POSITIONS-1:0][INDEX_W-1:0]    slot_index;
   logic [SLOTS-1:0][LEG_W-1:0]          slot_leg;
   logic [SLOTS-1:0]                     slot_rescan;
-  // slot_ahead[j][s]: the pair in slot j was loaded before the one in slot s
-  logic [SLOTS-1:0][SLOTS-1:0]          slot_ahead;
+  // Bit j * SLOTS + s: the pair in slot j was loaded before the one in slot s
+  logic [SLOTS*SLOTS-1:0]               slot_ahead;
 
   // Lane side
   logic [N_LANES-1:0]                 credit_return;
@@ -489,7 +489,7 @@ module ipe_walker
       for (int s = 0; s < SLOTS; s++) begin
         slot_chosen[s] = slot_match[s];
         for (int j = 0; j < SLOTS; j++) begin
-          if (j != s && slot_match[j] && slot_ahead[j][s]) begin
+          if (j != s && slot_match[j] && slot_ahead[j*SLOTS+s]) begin
             slot_chosen[s] = 1'b0;
           end
         end
@@ -570,9 +570,9 @@ module ipe_walker
         for (int j = 0; j < SLOTS; j++) begin
           for (int s = 0; s < SLOTS; s++) begin
             if (load_slot[j]) begin
-              slot_ahead[j][s] <= 1'b0;
+              slot_ahead[j*SLOTS+s] <= 1'b0;
             end else if (load_slot[s]) begin
-              slot_ahead[j][s] <= 1'b1;
+              slot_ahead[j*SLOTS+s] <= 1'b1;
             end
           end
         end
