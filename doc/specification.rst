@@ -835,25 +835,27 @@ to the planned size is an open item of the level.
 8.2 RTL freeze
 --------------
 
-The RTL is frozen at commit 684b0f1 (run R25). It was first frozen at commit
-831ba2e (run R13), and the one change since, to the lanes' book schedule and
-the walker's slots, had its reason from the failing workload run (section 5).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test. The frozen netlist and the outline that it gives at the planned
-starting utilization and aspect ratio are listed below, with those of the
-first freeze.
+The RTL is frozen at commit 4eef43b. It was first frozen at commit 831ba2e
+(run R13). The change since, to the lanes' book schedule and the walker's
+slots (commit 684b0f1, run R25), had its reason from the failing workload run
+(section 5), and commit 4eef43b declares the walker's slot age bits as one
+vector, the same logic, because Icarus did not elaborate them in the reset
+check. Run R25 was built from the RTL of 684b0f1. After freeze an RTL change
+needs a reason from a report, a review or a failing test. The frozen netlist
+and the outline that it gives at the planned starting utilization and aspect
+ratio are listed below, with those of R25's netlist and of the first freeze.
 
-===================================  ===================  ==================
-Figure                               Run R25 (684b0f1)    Run R13 (831ba2e)
-===================================  ===================  ==================
-Cells, buffers and ties included     161,853 (22 macros)  159,015
-Cells for the ``size`` check         149,509              146,470
-Flip-flops                           39,445               37,939
-Area of cells and macros             57,029 um²           56,520 um²
-Die outline                          691.20 × 172.80 um   691.20 × 172.80 um
-Die area                             119,439 um²          119,439 um²
-Starting utilization                 52.30% of the core   51.77% of the core
-===================================  ===================  ==================
+===================================  ===================  ===================  ==================
+Figure                               Commit 4eef43b       Run R25 (684b0f1)    Run R13 (831ba2e)
+===================================  ===================  ===================  ==================
+Cells, buffers and ties included     161,903 (22 macros)  161,853 (22 macros)  159,015
+Cells for the ``size`` check         149,537              149,509              146,470
+Flip-flops                           39,445               39,445               37,939
+Area of cells and macros             57,033 um²           57,029 um²           56,520 um²
+Die outline                          691.20 × 172.80 um   691.20 × 172.80 um   691.20 × 172.80 um
+Die area                             119,439 um²          119,439 um²          119,439 um²
+Starting utilization                 52.30% of the core   52.30% of the core   51.77% of the core
+===================================  ===================  ===================  ==================
 
 
 9 Floorplan

@@ -69,6 +69,7 @@ R05    11 of 12    9.32                   25.86           0.32      0.49
 R06    11 of 12    8.92                   25.96           0.31      0.50
 R10    11 of 12    8.68                   25.76           0.32      0.49
 R11    10 of 12    8.20                   25.80           0.31      0.49
+R25    12 of 12    7.94                   26.01           0.30      0.49
 =====  ==========  =====================  ==============  ========  ========
 
 From R11 the testbench holds the sequences of the second review and a

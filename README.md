@@ -12,7 +12,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 684b0f1 (specification, section 8.2), after the one change since the first freeze at 831ba2e: the workload run missed its update interval (8.20 cycles against 8.0), and run R25 changed the lanes' book schedule and the walker's slots (specification, section 5), which brings it to 7.94 cycles. Its netlist gives the same outline of 691.20 x 172.80 um (119,439 um2) at 52.30% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R25_lane_throughput.rst` hold the records. The layout figures below come from R23, built from the RTL of 831ba2e with the flow of commit da4caa2 (R24 likewise); R25 rebuilds the block from the frozen RTL and is recorded in its own file. The bench, coverage and mutant figures come from the RTL of 684b0f1:
+The block is **not signed off**. The RTL is frozen at commit 4eef43b (specification, section 8.2). Since the first freeze at 831ba2e the workload run's miss of its update interval (8.20 cycles against 8.0) led run R25 to change the lanes' book schedule and the walker's slots (commit 684b0f1, specification, section 5), which brings it to 7.94 cycles, and commit 4eef43b declares the walker's slot age bits as one vector, the same logic, for Icarus. The frozen netlist gives the same outline of 691.20 x 172.80 um (119,439 um2) at 52.30% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R25_lane_throughput.rst` hold the records. The layout figures below come from R23, built from the RTL of 831ba2e with the flow of commit da4caa2 (R24 likewise); R25 rebuilds the block from the frozen RTL and is recorded in its own file. The bench, coverage and mutant figures come from the frozen RTL and testbench:
 
 - Run R23 is the block's current layout: R22's routed database repaired on its own extracted parasitics and routed again from its guides (`make eco` and `make gds` with the flow's defaults, in a build folder of its own). Signoff judged slack and electrical on it (`signoff run -D build=build/ipe-eco --only slack,electrical -j 8`, signoff 1.6d): setup at SS -83.1 ps (233 endpoints, -4.1 ns), hold -0.5 ps at FF on one SRAM data pin, 3 slew misses at SS; R22 had -77.5 ps (630 endpoints, -14.5 ns), -11.0 ps at FF (84) and 84 slew misses (`runs/R23_routed_repair.rst`). The project's own checks pass on R23.
 - Run R24 repeats R23 with useful skew (`ECO_SKEW=1`, `flow/scripts/eco_skew.tcl`): a chain of the tree's buffers at the clock pin of each late gate and register. Signoff (`--only slack,electrical -j 8`): setup at SS -41.9 ps (11 endpoints, -0.15 ns), but hold -11.0 ps at TT (27) and -26.0 ps at FF (168) and 12 slew misses at SS; the project's clock_skew check fails (spread 176.8 ps at SS against 120), since the chains were timed with their wires unextracted. R24 is not adopted and the step is off by default (`runs/R24_useful_skew.rst`).
@@ -31,8 +31,8 @@ The first whole signoff run on this machine judged R23 (`signoff run signoff/ipe
 | Random run over seeds | every seed passes | seeds 1 to 260 pass | `ipe_tb test=random +seed=N`, commit 43689d3 | met |
 | Second-review cases SR-1 to SR-5 | covered by a test | all sequences pass | `doc/design_review.rst` | met |
 | Control outputs known after reset (Icarus, four-state) | none unknown | none | `make xcheck` in CI | met |
-| Coverage of lines and branches | at least 90% | 100% of 1,568 lines and 100% of 485 branches (6 points excluded with reasons in `signoff/ipe.toml`) | signoff `--only bench,coverage,mutants`, commit 7dc0e13 | met |
-| Mutants caught | at least 85% (all), 70% (control) | 30 of 30 and 17 of 20; the three control survivors are timing-only changes of the lanes' write-back port decision (the workload run gives 7.94 and 7.99 cycles with them) and a redundant term of the implied-in table's idle | signoff `--only bench,coverage,mutants`, commit 7dc0e13 | met |
+| Coverage of lines and branches | at least 90% | 100% of 1,568 lines and 100% of 485 branches (6 points excluded with reasons in `signoff/ipe.toml`) | signoff `--only bench,coverage,mutants`, commit 4eef43b | met |
+| Mutants caught | at least 85% (all), 70% (control) | 30 of 30 and 17 of 20; the three control survivors are timing-only changes of the lanes' write-back port decision (the workload run gives 7.94 and 7.99 cycles with them) and a redundant term of the implied-in table's idle | signoff `--only bench,coverage,mutants`, commit 4eef43b | met |
 | Synthesized cells (`size` bar, 1.5 x 100,000, buffers and ties aside) | at most 150,000 | 149,509 (161,853 in all, 39,445 flip-flops); 146,470 at 831ba2e | R25 | met |
 | Planned size | about 50,000 placed cells | about three times the plan | R13 | open |
 | Macros | 22 | 22 | R13 | met |
