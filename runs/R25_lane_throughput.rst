@@ -151,3 +151,47 @@ logic ending on ``quote_free``, whose next value takes the S2 change count:
    Startpoint: g_lane[4].u_lane.s2_combo_n[151]$_DFF_P_
    Endpoint: g_lane[4].u_lane.quote_free[3]$_SDFF_PP1_
          -74.1   slack (VIOLATED)
+
+5 Final stage and signoff
+=========================
+
+The route of every net from its guides after the repair ended with no
+violation and no antenna net (3,254 s). The flow's final report, with
+extracted parasitics:
+
+.. code-block:: text
+
+   6_final                  ss         -108.5        -6488.7       18.8
+   6_final                  ff          220.8            0.0        1.4
+
+Signoff judged the final database from the frozen RTL of 4eef43b and its
+testbench (``--only slack,electrical,gatesim,equiv,power,ir -D
+build=build/ipe-r25 -j 8``, signoff 1.6d):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   fail setup/func/SS: -0.09133 ns (at least 0),
+     g_lane[4].u_lane.s2_combo_n[263]$_DFF_P_/QN to
+     g_lane[4].u_lane.quote_free[3]$_SDFF_PP1_/D; 160 of 84765 endpoints miss,
+     by 2.919 ns in all
+   fail slew/func/SS: 23 pins over; worst _195032_/SE 0.3248 ns (at most 0.32)
+   ir drop/VSS pass 2.9624 % (at most 3)
+   ir drop/VDD pass 2.2486 % (at most 3)
+   power total pass 208 mW on the run test=workload, mode func, corner TT
+
+Equiv passes between the frozen RTL and R25's netlists from 684b0f1. Gatesim
+passes every run on both netlists, so power and IR give figures for the
+first time. Against R23: setup endpoints 233 to 160 and their sum -4.1 to
+-2.9 ns, the worst -83.1 to -91.3 ps, now on ``quote_free``; hold met in every
+mode (R23 -0.5 ps at FF); slew misses 3 to 23, all just above the limit on
+the scan-enable net of clock gates. The project's checks pass: clock_skew
+(94.3 ps at SS, 84.6 at FF; SRAM offsets -17.0 and +18.8 ps), slvt (15.07% of
+200,898 cells), gds_layers (39 layers, 248 cells), track_share (M6 17.1%,
+M7 24.6%), check_floorplan and scan_shift (16 chains of 2,465 or 2,466
+flops). The picture is ``doc/images/ipe_routed_r25.png``.
+
+Not run on R25: the clocks check (whose clock slew the ICGx8DC copies aim
+at), the constraint audits, DRC, LVS, routing, macros and the rest of a
+whole run. R25 is built from 684b0f1, not from the frozen commit, whose
+synthesis gives another netlist (149,537 cells).

@@ -57,6 +57,7 @@ R21    831ba2e           signoff, partial     159,015    -152.7    -42,051      
 R22    831ba2e           signoff, partial     159,015    -92.8     -25,506        -10.6   0         0       56,520
 R23    831ba2e           signoff, whole       159,015    -96.2     -9,716         0.0     0         0       56,520
 R24    831ba2e           signoff, partial     159,015    -56.1     -516           -26.2   0         0       56,520
+R25    684b0f1           signoff, partial     161,853    -108.5    -6,489         +1.4    0         0       57,029
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.

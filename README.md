@@ -4,9 +4,9 @@ The implied-price engine is one block of the Dropwort derivatives matching ASIC,
 
 <img src="doc/images/ipe_placed.png" width="640" alt="Placed layout of ipe_top">
 
-<img src="doc/images/ipe_routed.png" width="640" alt="Routed layout of ipe_top, run R23">
+<img src="doc/images/ipe_routed_r25.png" width="640" alt="Routed layout of ipe_top, run R25">
 
-The second picture shows the routed block of run R23 (`make image-final`), on the adopted floorplan with a hub of 165 um, after the repair on its routed parasitics and a new route of every net that ended with no violation.
+The second picture shows the routed block of run R25 (`make image-final`; R23's is `doc/images/ipe_routed.png`), on the adopted floorplan with a hub of 165 um, after the repair on its routed parasitics and a new route of every net that ended with no violation.
 
 The first picture shows the placed block of run R18 (`make image`, scaled down with ImageMagick), on the adopted floorplan with a hub of 165 um: lanes 0 to 2 west and 3 to 5 east of the hub, with the definition memory and the leg copy of each lane on the north edge and its strategy book on the south edge, and the four fan-out banks in the middle, leg-link pins north and strategy-link pins south of the hub, clock, reset and scan pins on the west edge.
 
@@ -14,6 +14,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit 4eef43b (specification, section 8.2). Since the first freeze at 831ba2e the workload run's miss of its update interval (8.20 cycles against 8.0) led run R25 to change the lanes' book schedule and the walker's slots (commit 684b0f1, specification, section 5), which brings it to 7.94 cycles, and commit 4eef43b declares the walker's slot age bits as one vector, the same logic, for Icarus. The frozen netlist gives the same outline of 691.20 x 172.80 um (119,439 um2) at 52.30% starting utilization and 4:1. `runs/README.rst` lists every run and `runs/R16_rebuilt_first_pass.rst` to `runs/R25_lane_throughput.rst` hold the records. The layout figures below come from R23, built from the RTL of 831ba2e with the flow of commit da4caa2 (R24 likewise); R25 rebuilds the block from the frozen RTL and is recorded in its own file. The bench, coverage and mutant figures come from the frozen RTL and testbench:
 
+- Run R25 rebuilds the block from synthesis to GDS from the RTL of 684b0f1 (the frozen RTL's logic; `make gds`, detailed routes on 14 threads), with ICGx8DC copies for the widest clock-gate groups. Signoff (`--only slack,electrical,gatesim,equiv,power,ir -D build=build/ipe-r25 -j 8`, signoff 1.6d, frozen RTL and testbench of 4eef43b): setup at SS -91.3 ps (160 endpoints, -2.9 ns, worst on the lanes' `quote_free`), hold met in every mode, 23 slew misses at SS (worst 324.8 ps), equiv and gatesim pass, power 208 mW (workload run, TT), static IR drop 2.96% on VSS and 2.25% on VDD against 3%. The project's own checks pass (`runs/R25_lane_throughput.rst`, section 5). Its clocks check, constraint audits, DRC, LVS and routing check have not been run.
 - Run R23 is the block's current layout: R22's routed database repaired on its own extracted parasitics and routed again from its guides (`make eco` and `make gds` with the flow's defaults, in a build folder of its own). Signoff judged slack and electrical on it (`signoff run -D build=build/ipe-eco --only slack,electrical -j 8`, signoff 1.6d): setup at SS -83.1 ps (233 endpoints, -4.1 ns), hold -0.5 ps at FF on one SRAM data pin, 3 slew misses at SS; R22 had -77.5 ps (630 endpoints, -14.5 ns), -11.0 ps at FF (84) and 84 slew misses (`runs/R23_routed_repair.rst`). The project's own checks pass on R23.
 - Run R24 repeats R23 with useful skew (`ECO_SKEW=1`, `flow/scripts/eco_skew.tcl`): a chain of the tree's buffers at the clock pin of each late gate and register. Signoff (`--only slack,electrical -j 8`): setup at SS -41.9 ps (11 endpoints, -0.15 ns), but hold -11.0 ps at TT (27) and -26.0 ps at FF (168) and 12 slew misses at SS; the project's clock_skew check fails (spread 176.8 ps at SS against 120), since the chains were timed with their wires unextracted. R24 is not adopted and the step is off by default (`runs/R24_useful_skew.rst`).
 - Run R22 (a clean rebuild from synthesis to GDS from commit 1d0aa39, `make gds THREADS=8 ROUTE_THREADS=14`: clock gates split into copies of at most 24 registers, the tree built on their clock net alone, repair on the global route) was judged by the layout checks (placement, structure, equiv, routing, drc, macros, grid, rtl, size: all pass) and, for the first time on a final database, by the constraint audits with LVS and crossings (`--only clocks,sdc,constrained,exceptions,lvs,crossings -j 8`, 9,159 s): sdc, constrained, exceptions, LVS and crossings pass; clocks fails on the clock slew at TT, 155 register clock pins above 60 ps (worst 75.7 ps), nearly all in the leg-best tables (`runs/R22_split_clock_gates.rst`, sections 6 and 7). Corners and parasitics were not run on R22 or R23 (they passed on R19).
@@ -49,7 +50,7 @@ The first whole signoff run on this machine judged R23 (`signoff run signoff/ipe
 | Global-route overflow | 0 | 0, before and after the repair on its parasitics; on the first floorplan 152 after 20 extra iterations (R17) | R22 (and R18 to R21) | met |
 | Detailed-route violations | 0 | 0 by the router's own count after its sixth pass (46 minutes on 14 threads), and no rule violation, short or open (0 of 198,364 signal nets) in signoff's routing check; R17 (bounded to two iterations, first floorplan): 20,106 markers and 1,425 shorts | R22, flow and signoff (`--only` layout run) | met |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | R23, signoff `--only slack,electrical`: setup -83.1 at SS in func and capture (233 of 81,660 endpoints, -4.1 ns in all), met at TT and FF and in shift; hold met at SS and TT, -0.5 at FF on one SRAM data pin in every mode; minimum pulse width met. R22: setup -77.5 (630 endpoints, -14.5 ns), hold -11.0 at FF (84); R21: -135.0 and -22.6. Best setup so far: R24 (not adopted), -41.9 at SS on 11 endpoints, with hold -26.0 at FF. | R23, signoff | open |
-| Static IR drop per rail | within 3% | no figure: the power and IR checks need the workload run, which fails its update-interval check on the final netlist | R19, whole signoff run | open |
+| Static IR drop per rail | within 3% | 2.96% on VSS, 2.25% on VDD (208 mW in the workload run at TT) | R25, signoff `--only ...,power,ir` | met |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 243 cells in the final GDS) | R23, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% (final database) | R23, `scripts/track_share.tcl` | met |
 | SLVT share of cells | at most 28% | 15.29% of 195,433 cells (final netlist); R22: 14.49% | R23, `scripts/check_slvt.py` | met |
@@ -71,7 +72,7 @@ The scan shift simulation (`scripts/scan_shift.py`) simulates the scan cone of t
 make ci THREADS=8
 ```
 
-`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage,mutants`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check, 11 minutes on a clean clone of commit b82430f beside signoff's routing, DRC and macro checks, 8 minutes on a clean clone of commit 7e5afdb beside signoff's rtl check, 9 minutes on a clean clone of commit da4caa2 beside a detailed route, and 9 minutes on a clean clone of commit 64f08ed.
+`.ci/run` calls it on a clean checkout. In a build folder of its own (`build/ci`) it runs, side by side: the reduced kit and its check, the Icarus reset check, `signoff run signoff/ipe.toml --only lock,design,bench,coverage,mutants`, the self-test of the project's checks that need no layout (`scripts/check_selftest.sh`), and the flow from synthesis through the quick global placement and scan stitching, followed by the checks of every mode (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply fails it), the floorplan and scan check (`scripts/check_floorplan.tcl`) and `signoff run --early` on the stitched database. It took 17 minutes with eight threads on a clean clone of commit b19821d, before coverage joined, 51 minutes on a clean clone of commit f0c3b88 while a detailed route took 14 of the machine's 15 cores, 24 minutes on a clean clone of commit ed9ab7d beside a signoff run, 19 minutes on a clean clone of commit 764acf9 beside signoff checks and a global route, 20 minutes on a clean clone of commit f07f5af beside a detailed route and a signoff routing check, 11 minutes on a clean clone of commit b82430f beside signoff's routing, DRC and macro checks, 8 minutes on a clean clone of commit 7e5afdb beside signoff's rtl check, 9 minutes on a clean clone of commit da4caa2 beside a detailed route, 9 minutes on a clean clone of commit 64f08ed, and 12 minutes on a clean clone of commit df32421, with the mutant draw (9 minutes of it), beside a detailed route.
 
 ## Tools
 
