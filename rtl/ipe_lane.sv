@@ -660,7 +660,7 @@ module ipe_lane
     quoting    = l_walk || !l_second;
     interlock  = !l_second && (((a_x || a_wait) && a_pass.index == l_index)
                             || (s1_valid && s1_pass.index == l_index));
-    credits_ok = candidate_free >= CREDIT_W'(2);
+    credits_ok = candidate_free + CREDIT_W'(cands_unused) >= CREDIT_W'(2);
     read_y     = l_valid && l_need_y && port_free && !fv_blocked;
     read_x     = l_valid && !l_need_y && port_free && !fv_blocked && !interlock && credits_ok
               && !guard_overflow;
@@ -1157,9 +1157,12 @@ module ipe_lane
   //----------------------------------------------------------------------------
 
   // Every pass holds two candidate credits from its X read, so its
-  // candidates leave together in the cycle after S2. Returned credits are
-  // counted two cycles late, when the broadcast that a decision caused is in
-  // the leg copy and the walk register.
+  // candidates leave together in the cycle after S2. Credits that S2 leaves
+  // unused are registered in cands_unused, which the X read's credit check
+  // adds, so they serve the X read in the cycle after S2 and eight credits
+  // keep one X read a cycle. Returned credits are counted two cycles late,
+  // when the broadcast that a decision caused is in the leg copy and the
+  // walk register.
   candidate_t [1:0]    candidate_n;
   logic [1:0]          cands_unused;
   logic [CREDIT_W-1:0] outstanding;

@@ -235,6 +235,8 @@ module ipe_tb;
   bit     has_book [MODEL_IDS];
 
   localparam int     WORK_PER_LANE = 112;
+  localparam int     RATE_LANE     = 3;
+  localparam int     SPARE_WORD    = 1023;
 
   localparam int SEQ_WITHDRAWN_CHALLENGER = 0;
   localparam int SEQ_DISABLED_SOURCE      = 1;
@@ -248,6 +250,7 @@ module ipe_tb;
   localparam int SEQ_DEFINITION_BEHIND    = 9;
   localparam int SEQ_GUARD_OVERFLOW       = 10;
   localparam int SEQ_NEGATIVE_PRICES      = 11;
+  localparam int SEQ_LOWER_SOURCE         = 12;
   localparam longint TOP           = 64'sd2147483647;
   localparam longint BOTTOM        = -64'sd2147483648;
 
@@ -1790,6 +1793,9 @@ module ipe_tb;
       foreach (lane_pairs[p])
         run_sequence($sformatf("equal implied-in bids from lanes %0d and %0d", lane_pairs[p][0], lane_pairs[p][1]),
                      SEQ_EQUAL_CANDIDATES, lane_pairs[p][0], lane_pairs[p][1]);
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        run_sequence($sformatf("equal implied-in levels from a lower and a higher source in lane %0d", lane),
+                     SEQ_LOWER_SOURCE, lane);
     endtask
 
     //--------------------------------------------------------------------------
@@ -1861,6 +1867,100 @@ module ipe_tb;
         settle_and_check($sformatf("capacity round %0d", round));
       end
       check_bests("capacity end");
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Test: lane rate
+    //--------------------------------------------------------------------------
+
+    // Cycles from the edge that takes a leg update to the edge that takes a
+    // counter response. The request waits behind a fan-out write, which is
+    // applied only after the block has been idle for five cycles.
+    static task automatic time_walk(int leg, output longint cycles, output longint evaluations);
+      longint      accepts;
+      longint      start;
+      logic [31:0] counted;
+
+      quiesce();
+      counted = counters_b[0];
+      accepts = leg_accepts;
+      send_leg(leg, make_book(10, 10, 0, 0));
+      send_config(CFG_FANOUT, SPARE_WORD, '0);
+      void'(send_status(STS_COUNTERS_B, 0, 1'b0));
+      wait_leg_accepts(accepts + 1, 2000);
+      start = last_leg_accept_edge;
+      wait_responses();
+      cycles      = last_response_edge - start;
+      evaluations = longint'(counters_b[0] - counted);
+    endtask
+
+    // Each strategy is on legs 5 and 6 + index mod 50 and all books stay
+    // empty, so a walk makes no candidate, quote or write-back and lasts as
+    // long as its lanes take to issue it. The one-entry list of leg 6 gives
+    // the fixed part of the time, and a list of n strategies in each lane
+    // must take n - 1 cycles more. The six-lane list holds 16 strategies per
+    // lane by default, because each definition write waits for an idle block
+    // and 1,536 of them take about 26,000 cycles (+rate_per_lane=256 lists
+    // all 1,536).
+    static task automatic test_lane_rate();
+      int     sizes [5];
+      int     lanes [5] = '{1, 1, 1, 1, MODEL_LANES};
+      int     per_lane;
+      int     address;
+      int     count;
+      longint base_cycles;
+      longint cycles;
+      longint evaluations;
+      longint expected;
+      string  faults;
+
+      per_lane = 16;
+      void'($value$plusargs("rate_per_lane=%d", per_lane));
+      require(per_lane >= 1 && per_lane <= 256, $sformatf("rate_per_lane %0d outside 1 to 256", per_lane));
+      sizes = '{2, 5, 9, 256, per_lane};
+
+      // Definitions
+      for (int lane = 0; lane < MODEL_LANES; lane++)
+        for (int index = 0; index < ((lane == RATE_LANE) ? 256 : per_lane); index++) begin
+          define(strategy_id(lane, index), 5, 6 + index % 50, 1, 1, int'(QTY_MAX));
+          untouched[strategy_id(lane, index)] = 1'b1;
+        end
+
+      // Fixed part
+      for (int id = 0; id < MODEL_IDS; id++)
+        listed[id] = (id == strategy_id(RATE_LANE, 0));
+      address = write_list(6, 0);
+      time_walk(6, base_cycles, evaluations);
+      $display("lane_rate: one strategy, %0d cycles from leg update to response, %0d evaluation(s)",
+               base_cycles, evaluations);
+      require(evaluations == 1, $sformatf("walk of one strategy counted %0d evaluations", evaluations));
+
+      // Lists of leg 5
+      faults = "";
+      foreach (sizes[c]) begin
+        for (int id = 0; id < MODEL_IDS; id++)
+          listed[id] = id_exists(id) && (id & 255) < sizes[c] && (lanes[c] > 1 || (id >> 8) == RATE_LANE);
+        count    = list_length(5);
+        address  = write_list(5, address);
+        expected = sizes[c] - 1;
+        time_walk(5, cycles, evaluations);
+        $display("lane_rate: %0d strategies in %0d lane(s), %0d cycles over one strategy, expected %0d, %0d evaluations",
+                 count, lanes[c], cycles - base_cycles, expected, evaluations);
+        if (cycles - base_cycles != expected)
+          faults = {faults, (faults == "") ? "" : "; ",
+                    $sformatf("%0d strategies in %0d lane(s) took %0d cycles, expected %0d",
+                              count, lanes[c], cycles - base_cycles, expected)};
+        if (evaluations != count)
+          faults = {faults, (faults == "") ? "" : "; ",
+                    $sformatf("%0d strategies counted %0d evaluations", count, evaluations)};
+      end
+
+      settle_and_check("lane_rate end");
+      require(counters_b[1] == 0 && in_slots == 0 && out_slots == 0,
+              $sformatf("%0d changed evaluations, %0d implied-in and %0d implied-out quotes on empty books",
+                        counters_b[1], in_slots, out_slots));
+      if (faults != "")
+        fail({"lane rate, walk times: ", faults});
     endtask
 
     //--------------------------------------------------------------------------
@@ -2478,6 +2578,7 @@ module ipe_tb;
         SEQ_DEFINITION_BEHIND:    definition_behind_walk();
         SEQ_GUARD_OVERFLOW:       withdrawal_behind_held_candidates(first);
         SEQ_NEGATIVE_PRICES:      negative_prices();
+        SEQ_LOWER_SOURCE:         lower_source(first);
         default:                  definitions_among_updates();
       endcase
     endtask
@@ -2789,6 +2890,102 @@ module ipe_tb;
           check_leg_bests(40);
         end
       end
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Sequence: equal implied-in levels from a lower and a higher source
+    //--------------------------------------------------------------------------
+
+    // L = 44 - 45 and H = 44 - 46 share the lane, L at the lower index, and
+    // leg 44 has no real book. Both give leg 44 a bid of 100 x 20 and an
+    // offer of 125 x 20, and L must take both bests from H, first in a walk
+    // of leg 45 and then in its own strategy update. The origin of the best
+    // decides which of the two strategies can price its implied-out sides
+    // from it, so a lost tie also shows on strat_out. A later withdrawal of
+    // H must leave leg 44 unquoted.
+    //
+    // The equal candidates of H must not be forwarded at all once L holds
+    // the bests. T = 42 - 43 in the next lane stops the implied-in table
+    // behind a held leg_out first, so a forwarded candidate would keep its
+    // credit and a few of them would stop the lane. Every update of H must
+    // still be taken from strat_in.
+    static task automatic lower_source(int lane);
+      int     lower;
+      int     higher;
+      int     t;
+      book_t  lower_book;
+      book_t  higher_book;
+      longint accepted;
+
+      lower       = strategy_id(lane, 20);
+      higher      = strategy_id(lane, 200);
+      t           = strategy_id((lane + 1) % MODEL_LANES, 41);
+      lower_book  = make_book(20, 20, 40, 20);
+      higher_book = make_book(10, 20, 30, 20);
+      define(lower, 44, 45, 1, 1, 1000);
+      define(higher, 44, 46, 1, 1, 1000);
+      define(t, 42, 43, 1, 1, 1000);
+      write_lists(0);
+      send_leg(42, make_book(300, 50, 310, 50));
+      send_leg(43, make_book(100, 50, 110, 50));
+      send_leg(45, make_book(79, 100, 86, 100));
+      send_leg(46, make_book(90, 100, 95, 100));
+      send_strat(t, make_book(180, 10, 230, 10));
+      send_strat(higher, higher_book);
+      send_strat(lower, lower_book);
+      settle_and_check("opening");
+      require(best_bid[44].level == make_level_of(100, 20) && int'(best_bid[44].source) == higher &&
+              best_offer[44].level == make_level_of(125, 20) && int'(best_offer[44].source) == higher,
+              "leg 44 bests of the opening not from H");
+
+      // Tie in a walk of leg 45
+      send_leg(45, make_book(80, 100, 85, 100));
+      settle_and_check("tie in a walk of leg 45");
+      require(best_bid[44].level == make_level_of(100, 20) && int'(best_bid[44].source) == lower &&
+              best_offer[44].level == make_level_of(125, 20) && int'(best_offer[44].source) == lower,
+              "leg 44 bests after the walk not from L");
+      check_leg_bests(44);
+
+      // Updates of H behind a stopped table
+      leg_out_mode = READY_OFF;
+      for (int k = 1; k <= 2; k++)
+        send_strat(t, make_book(180 + k, 10, 230 - k, 10));
+      steps(200);
+      require(leg_out_valid === 1'b1, "nothing waiting at the held leg_out");
+      accepted = strat_accepts;
+      repeat (24)
+        send_strat(higher, higher_book);
+      steps(400);
+      require(links_empty() && strat_accepts - accepted == 24,
+              $sformatf("%0d of 24 updates of H taken behind the held leg_out", strat_accepts - accepted));
+      outputs_ready();
+      settle_and_check("updates of H released");
+      check_leg_bests(44);
+
+      watch(44, 1'b0);
+      send_strat(higher, '0);
+      settle_and_check("H withdrawn after the walk");
+      require(watch_log.size() == 0,
+              $sformatf("leg 44 implied bids quoted %s after H withdrew, expected none", watch_text()));
+
+      // Back to bests from H
+      send_strat(higher, higher_book);
+      send_strat(lower, '0);
+      settle_and_check("L withdrawn");
+      require(int'(best_bid[44].source) == higher && int'(best_offer[44].source) == higher,
+              "leg 44 bests after the withdrawal of L not from H");
+
+      // Tie in a strategy update of L
+      send_strat(lower, lower_book);
+      settle_and_check("tie in a strategy update");
+      check_leg_bests(44);
+
+      watch(44, 1'b1);
+      send_strat(higher, '0);
+      settle_and_check("H withdrawn after the strategy update");
+      require(watch_log.size() == 0,
+              $sformatf("leg 44 implied offers quoted %s after H withdrew, expected none", watch_text()));
+      check_leg_bests(44);
     endtask
 
     //--------------------------------------------------------------------------
@@ -3169,7 +3366,13 @@ module ipe_tb;
 
     case (test_name)
       "workload":      bench::test_workload();
-      "latency_leg":   bench::test_latency_leg();
+      // The lane rate counts evaluations from reset on empty books, so it
+      // follows the latency cases after a reset of its own.
+      "latency_leg": begin
+        bench::test_latency_leg();
+        bench::fresh_block();
+        bench::test_lane_rate();
+      end
       "latency_strat": bench::test_latency_strat();
       "generations":   bench::test_generations();
       "rescan":        bench::test_rescan();
