@@ -285,7 +285,7 @@ $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_3_eco.odb \
 # Fill, extraction and GDS
 # ------------------------------------------------------------------------------
 
-FINAL := $(addprefix $(BUILD_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.sdc \
+FINAL := $(addprefix $(BUILD_DIR)/,6_final.odb 6_final.def 6_final.v \
            6_final_ss.spef 6_final_ff.spef reports/6_final.rpt)
 
 final: $(FINAL)
@@ -306,19 +306,30 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def $(call stamp,flow/scripts/gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each Liberty model is written in a session of its own corner, and the
-# abstract with the slow one.
-VIEW_DIR := $(BUILD_DIR)/views
-VIEWS    := $(addprefix $(VIEW_DIR)/ipe_top,.gds .lef _ss.lib _ff.lib .v _ss.spef _ff.spef .sdc)
+# Each mode's SDC is written from its sign-off mode file, and each Liberty
+# model in a session of its own mode and corner, func and shift at SS and FF.
+# The abstract comes from the functional session at SS.
+VIEW_DIR   := $(BUILD_DIR)/views
+MODE_SDC   := $(addprefix flow/constraints/,ipe_func.sdc ipe_shift.sdc ipe_capture.sdc \
+                ipe_common.sdc ipe_ports_core.sdc ipe_ports_scan.sdc)
+VIEW_DEPS  := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_ss.spef $(BUILD_DIR)/6_final_ff.spef \
+              $(call stamp,flow/scripts/views.tcl $(MODE_SDC)) $(LOAD)
+VIEWS      := $(addprefix $(VIEW_DIR)/ipe_top,.gds .lef .v _ss.spef _ff.spef \
+                _func_ss.lib _func_ff.lib _shift_ss.lib _shift_ff.lib _func.sdc _shift.sdc _capture.sdc)
 
 views: $(VIEWS)
 
-$(VIEW_DIR)/ipe_top_ss.lib $(VIEW_DIR)/ipe_top.lef &: $(BUILD_DIR)/6_final.odb \
-                                                      $(call stamp,flow/scripts/views.tcl) $(LOAD)
-	VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_ss.log
+$(VIEW_DIR)/ipe_top_func_ss.lib $(VIEW_DIR)/ipe_top_func.sdc $(VIEW_DIR)/ipe_top.lef &: $(VIEW_DEPS)
+	VIEW_MODE=func VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_func_ss.log
 
-$(VIEW_DIR)/ipe_top_ff.lib: $(BUILD_DIR)/6_final.odb $(call stamp,flow/scripts/views.tcl) $(LOAD)
-	VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_ff.log
+$(VIEW_DIR)/ipe_top_shift_ss.lib $(VIEW_DIR)/ipe_top_shift.sdc &: $(VIEW_DEPS)
+	VIEW_MODE=shift VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_shift_ss.log
+
+$(VIEW_DIR)/ipe_top_capture.sdc: $(VIEW_DEPS)
+	VIEW_MODE=capture VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_capture_ss.log
+
+$(VIEW_DIR)/ipe_top_%_ff.lib: $(VIEW_DEPS)
+	VIEW_MODE=$* VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*_ff.log
 
 $(VIEW_DIR)/ipe_top.%: $(BUILD_DIR)/6_final.%
 	@mkdir -p $(VIEW_DIR)

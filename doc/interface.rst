@@ -211,7 +211,9 @@ A list is a run of consecutive word addresses from ``start`` to the first word
 whose ``last`` bit is set, and it must end at or below address 1023. Entries
 with ``valid`` at 0 are skipped. The list of a leg must name all strategies
 that contain the leg, because the quiescent state of the IPE Specification,
-section 2.9, assumes it. A leg without a valid entry has an empty list, and its
+section 2.9, assumes it. A list may name a strategy more than once, and
+disabled strategies. An enabled strategy must be named only in the lists of
+its own two legs. A leg without a valid entry has an empty list, and its
 leg updates still reach the leg copies. To change a list, the new list is
 written to unused words first and the leg table entry is then switched to it in
 one write, because a walk that ran between two writes to a live list would see
@@ -311,9 +313,10 @@ Slot 0   Slot 1     Field       Content
 [63]     [127]      valid       1 for a quote
 =======  =========  ==========  =======================================
 
-Two quotes share a beat when two are waiting. The other fields of a slot whose
-valid bit is 0 are to be ignored. Implied-in quotes are never merged, and the
-quotes of one leg and side leave in the order of the changes.
+Two quotes share a beat when two are waiting. Slot 0 holds the older quote.
+The other fields of a slot whose valid bit is 0 are to be ignored. Implied-in
+quotes are never merged, and the quotes of one leg and side leave in the order
+of the changes.
 
 5.2 Status responses
 --------------------
@@ -379,6 +382,8 @@ Evaluations that changed a side  Evaluations that changed at least one implied-o
 Implied-in best changes          Changes of a leg's best bid or offer, withdrawals included
 Implied-out quotes sent          Quote slots transferred on ``strat_out``
 ===============================  ==========================================================
+
+A strategy update or a definition write is one evaluation in two passes.
 
 
 6 Strategy link egress
@@ -450,8 +455,9 @@ for most of the 260 edges. The fan-out banks are written with 0, and so are the
 quantity fields and enable bits of the lane memories. All definitions are then
 disabled, all real and
 implied books are empty and all lists are empty. The leg table, the pending
-bits, all queues, the counters and the best implied-in table are reset. After
-reset no leg has a list and all bests are empty. No quote leaves the block
+bits, all queues, the counters and the best implied-in table are reset. The
+leg table is reset to 0. After reset no leg has a list and all bests are
+empty. No quote leaves the block
 after a reset until traffic arrives.
 
 ``clk_scan`` drives no functional state and has no reset of its own. Scan
@@ -488,9 +494,10 @@ state (IPE Specification, section 2.9) is the same in both.
        the packets behind it on ``leg_in`` wait too, although the two-entry
        input queue may take one more of them off the link (``leg_in_ready``
        can stay high for one transfer after the write). ``strat_in_ready`` is
-       low from the cycle after the write arrives at the head. A strategy
-       update taken in that cycle is processed first. It is then applied in one cycle
-       and the next packet may follow. Each update accepted before it sees the
+       low from the second edge after the edge that takes the write until the
+       write is applied. Strategy updates taken up to then are processed
+       before it. The write is applied in one cycle and the next packet may
+       follow. Each update accepted before it sees the
        old configuration and each update after it the new one. Quotes already
        queued at an egress need not have left.
    * - A configuration write against a list being walked
@@ -567,12 +574,15 @@ both clocks are low, and no runt pulse or extra edge reaches the registers.
 
 #. With ``clk_core`` stopped low, ``scan_mode`` and ``scan_en`` are raised.
 #. ``clk_scan`` shifts the 16 chains at up to 100 MHz. ``clk_core`` stays low.
-#. ``clk_scan`` stops low, and ``scan_en`` is lowered. ``scan_en`` must have
-   settled at all registers and clock gates before the next step.
+#. ``clk_scan`` stops low, and ``scan_en`` is lowered. The controller then
+   waits at least 2,352 ps (two ``clk_core`` periods) from the edge of its own
+   that lowers ``scan_en`` to the launch pulse, so that ``scan_en`` has settled
+   at all registers, clock gates and the multiplexer. Up to 588 ps of that wait
+   (half a period) may be spent outside the block.
 #. The controller gives two pulses of ``clk_core`` at 850 MHz, one to launch
    and one to capture, and stops ``clk_core`` low again.
-#. ``scan_en`` is raised with both clocks low, and the next shift starts at
-   step 2.
+#. ``scan_en`` is raised with both clocks low, at least the same 2,352 ps
+   before the first edge of ``clk_scan``, and the next shift starts at step 2.
 
 To leave scan, ``scan_mode`` and ``scan_en`` are lowered with both clocks
 stopped, and a reset follows (section 7). Each chain runs from ``scan_in[i]``

@@ -137,7 +137,7 @@ truncating divider for negative sums, where ⌊−7/3⌋ = −3 and not −2.
 2.3 Implied-in candidates
 -------------------------
 
-An evaluation of S forms four implied-in candidates, one for each side of each
+The four implied-in candidates of S are one for each side of each
 leg, from real prices only. Their prices and quantities are given below.
 
 .. list-table::
@@ -331,7 +331,8 @@ equals this state, and where no quote was sent the state is empty.
 ----------------
 
 Latency is counted from the edge that accepts an update (E1) to the edge that
-accepts its first quote, in an idle block with the egress ready held high. A
+accepts its first quote, in an idle block with the egress ready held high. For
+a leg update the quote is that of the first entry of the leg's list. A
 quote accepted at edge En has a latency of n − 1 cycles. The limit is 14
 cycles. The plan had 12, and the pipeline takes 13 on both paths. The stages of
 the two paths are given below.
@@ -584,7 +585,8 @@ at its start.
 
 The block must take one book update every 8 cycles, sustained, with a mean of
 E = 24 strategy evaluations per accepted update over first walks, pending walks
-and rescans. The workload offers updates as fast as the block takes them, and
+and rescans. The rate is specified for N_LANES = 6; fewer lanes give a longer
+interval. The workload offers updates as fast as the block takes them, and
 its configuration balances the lists over the N = 6 lanes. Two more properties
 of the workload set the demand: c, the share of evaluations that change an
 implied-out side, and k, the number of implied-in best changes per update. Both
@@ -751,8 +753,8 @@ are not in the chains. The test enable of each clock gate is driven by
 The two clocks are asynchronous and must never reach the registers together.
 The chip's clock controller therefore holds ``clk_core`` low during shift and
 gives the launch and capture pulses at 850 MHz. The multiplexer then switches
-only while both clocks are low, and ``scan_en`` settles at every pin before the
-first capture pulse. The pin sequence is given in the IPE Interface
+only while both clocks are low, and ``scan_en`` settles at every pin within
+the controller's wait of 2,352 ps before the launch pulse (section 11). The pin sequence is given in the IPE Interface
 Specification, section 10.
 
 
@@ -835,28 +837,29 @@ to the planned size is an open item of the level.
 8.2 RTL freeze
 --------------
 
-The RTL is frozen at commit 4eef43b. It was first frozen at commit 831ba2e
-(run R13). The change since, to the lanes' book schedule and the walker's
-slots (commit 684b0f1, run R25), had its reason from the failing workload run
-(section 5), and commit 4eef43b declares the walker's slot age bits as one
-vector, the same logic, because Icarus did not elaborate them in the reset
-check. Run R25 was built from the RTL of 684b0f1. After freeze an RTL change
-needs a reason from a report, a review or a failing test. The frozen netlist
-and the outline that it gives at the planned starting utilization and aspect
-ratio are listed below, with those of R25's netlist and of the first freeze.
+The RTL is frozen at commit 8e2dd46. It was first frozen at commit 831ba2e
+(run R13). Each change since had its reason from a failing test: the lanes'
+book schedule and the walker's slots (commit 684b0f1, run R25) from the
+workload run (section 5), the walker's slot age bits declared as one vector
+(commit 4eef43b, the same logic) from the reset check, which Icarus did not
+elaborate, and the lanes' candidate credit check (commit 8e2dd46, run R26)
+from a walk of 256 strategies in one lane, which took 318 cycles instead of
+255 (section 1). After freeze an RTL change needs a reason from a report, a
+review or a failing test. The frozen netlist and the outline that it gives at
+the planned starting utilization and aspect ratio are listed below, with
+those of R25's netlist and of the first freeze.
 
 ===================================  ===================  ===================  ==================
-Figure                               Commit 4eef43b       Run R25 (684b0f1)    Run R13 (831ba2e)
+Figure                               Commit 8e2dd46       Run R25 (684b0f1)    Run R13 (831ba2e)
 ===================================  ===================  ===================  ==================
-Cells, buffers and ties included     161,903 (22 macros)  161,853 (22 macros)  159,015
-Cells for the ``size`` check         149,537              149,509              146,470
+Cells, buffers and ties included     161,938 (22 macros)  161,853 (22 macros)  159,015
+Cells for the ``size`` check         149,650              149,509              146,470
 Flip-flops                           39,445               39,445               37,939
-Area of cells and macros             57,033 um²           57,029 um²           56,520 um²
+Area of cells and macros             57,046 um²           57,029 um²           56,520 um²
 Die outline                          691.20 × 172.80 um   691.20 × 172.80 um   691.20 × 172.80 um
 Die area                             119,439 um²          119,439 um²          119,439 um²
-Starting utilization                 52.30% of the core   52.30% of the core   51.77% of the core
+Starting utilization                 52.31% of the core   52.30% of the core   51.77% of the core
 ===================================  ===================  ===================  ==================
-
 
 9 Floorplan
 ===========
@@ -990,15 +993,25 @@ M7      vertical    Mesh of straps at the kit's widest strap width, carrying
                     the feed points
 ======  ==========  ======================================================
 
-VDD and VSS are fed at M7 feed points on a 40 um pitch, and the IR analysis is
-fed at exactly those points. The VDD and VSS columns alternate at 20 um, and
-the pattern is centred on the core. The first column lies 18.5 um from the west
-edge and the last 18.5 um from the east edge, and the four rows lie 12, 52, 92
-and 132 um from the south edge. Each net thus has 14 × 4 = 56 feed points.
+VDD and VSS are fed at M7 feed points, and the IR analysis is fed at exactly
+those points. Chip integration must feed the block at the same pattern, which
+is given below for the die of 691.20 x 172.80 um, counted from its south-west
+corner. ``scripts/power_sources.tcl`` writes it from the routed grid into
+``signoff/ipe_sources.toml``.
+
+==================  =======================================================
+Item                Value
+==================  =======================================================
+VDD columns         17, at x = 16.888 um and every 40 um up to 656.888 um
+VSS columns         17, at x = 34.388 um and every 40 um up to 674.388 um
+Rows, both nets     5, at y = 6.4, 46.4, 86.4, 126.4 and 166.4 um
+Points per net      17 × 5 = 85
+Current per point   about 3.5 mA (208 mW at 0.7 V, run R25)
+==================  =======================================================
 
 The analysis uses the SRAM powers of the requirements, 6 mW per 256x256 macro
 and 3 mW per other macro, 84 mW in all. These are estimates. The macros alone
-draw about 120 mA per rail, about 2.1 mA per feed point. The static drop limit
+draw about 120 mA per rail, about 1.4 mA per feed point. The static drop limit
 of 3% per rail is split as below.
 
 ==================  ====
@@ -1062,6 +1075,20 @@ Reset and scan ports  west   50% of the mode's period  553 ps (func, capture)
 
 The figures left inside the block take off the 35 ps of uncertainty. In shift
 mode all ports have 50% of the 10 ns period.
+
+In capture mode ``scan_en`` is not held by case analysis. Its paths to the
+scan-enable pins of the flip-flops and the test enables of the clock gates
+are bounded instead by a maximum delay of 2,352 ps from the port, which is
+the controller's wait after it changes ``scan_en`` (IPE Interface
+Specification, section 10) and includes the port's input budget of 588 ps.
+The same bound stands in the implementation constraints, so the flow buffers
+the net of about 40,000 pins for it. The arcs from the clock multiplexer's
+select to its output are disabled in every mode, because the select changes
+only while both clocks are low, and a path from ``scan_en`` would otherwise
+run on through the clock tree. Its path from ``scan_en`` (an AND gate and an
+inverter next to the port) is therefore not timed, and the multiplexer has
+the same wait to settle. The functional and shift modes hold ``scan_en``
+constant, and ``scan_mode`` is constant in every mode.
 
 11.1 Clock tree
 ---------------

@@ -25,3 +25,14 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram_256x64} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Clock mux
+# ------------------------------------------------------------------------------
+
+# The mux select changes only while both clocks are held low (interface
+# specification, section 10), so its arcs carry no data into the clock tree.
+# They are disabled, so that paths from scan_en and scan_mode end at the scan
+# and clock-gate pins and do not run on through the tree to its dummy loads.
+set_disable_timing -from A2 -to Y [get_cells u_clock_mux.u_clock_select]
+set_disable_timing -from B2 -to Y [get_cells u_clock_mux.u_clock_select]

@@ -18,9 +18,11 @@ source flow/constraints/ipe_ports_core.sdc
 # Static test controls
 # ------------------------------------------------------------------------------
 
-# scan_mode and scan_en are constants in every sign-off mode (case analysis in
-# the func, capture and shift files), and the interface specification has
-# scan_en settle at every pin before the first capture pulse. Their setup to
-# some 40,000 scan-enable and gate pins is therefore not timed here, so that
-# repair does not size a 1.2 ns distribution tree. Their hold stays timed.
-set_false_path -setup -from [get_ports {scan_mode scan_en}]
+# scan_mode is a constant in every sign-off mode (case analysis in the func,
+# capture and shift files), so its setup to the clock mux and the clock gates
+# is not timed here. Its hold stays timed.
+set_false_path -setup -from [get_ports scan_mode]
+
+# scan_en gets the settling bound of capture mode (ipe_capture.sdc), two
+# clk_core periods from the test clock controller's change to the next edge.
+set_max_delay 2352 -from [get_ports scan_en]

@@ -242,8 +242,11 @@ report_corner_slack setup $report
 # The setup repair's moves leave slew misses behind it (R22: 84 pins above
 # the limit at SS in signoff, after the repair on the global route had run
 # repair_design ahead of its setup and hold repair), so the slew repair runs
-# again before the hold repair, whose delay cells drive short nets.
-repair_design -verbose
+# again before the hold repair, whose delay cells drive short nets. It keeps
+# a margin of 5% of the limit, because the route of every net afterwards
+# moves wires (R25: 23 scan-enable pins of clock gates up to 4.8 ps above the
+# limit at SS in signoff).
+repair_design -slew_margin 5 -verbose
 report_corner_slack redesign $report
 report_electrical redesign
 

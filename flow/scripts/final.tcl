@@ -63,7 +63,6 @@ foreach corner {ss ff} {
 }
 
 read_flow_sdc
-write_sdc -no_timestamp $build_dir/6_final.sdc
 
 # ------------------------------------------------------------------------------
 # Report
