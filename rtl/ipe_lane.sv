@@ -461,6 +461,7 @@ module ipe_lane
   // Output credits
   logic [CREDIT_W-1:0] quote_free;
   logic [CREDIT_W-1:0] candidate_free;
+  logic [1:0]          cands_unused;
   logic [1:0]          quote_return;
   logic [1:0][1:0]     candidate_return;
   logic                guard_overflow;
@@ -1164,7 +1165,6 @@ module ipe_lane
   // when the broadcast that a decision caused is in the leg copy and the
   // walk register.
   candidate_t [1:0]    candidate_n;
-  logic [1:0]          cands_unused;
   logic [CREDIT_W-1:0] outstanding;
   logic                sent_t_is_a;
 
