@@ -837,28 +837,30 @@ to the planned size is an open item of the level.
 8.2 RTL freeze
 --------------
 
-The RTL is frozen at commit 8e2dd46. It was first frozen at commit 831ba2e
+The RTL is frozen at commit c6d7d38. It was first frozen at commit 831ba2e
 (run R13). Each change since had its reason from a failing test: the lanes'
 book schedule and the walker's slots (commit 684b0f1, run R25) from the
 workload run (section 5), the walker's slot age bits declared as one vector
 (commit 4eef43b, the same logic) from the reset check, which Icarus did not
 elaborate, and the lanes' candidate credit check (commit 8e2dd46, run R26)
 from a walk of 256 strategies in one lane, which took 318 cycles instead of
-255 (section 1). After freeze an RTL change needs a reason from a report, a
-review or a failing test. The frozen netlist and the outline that it gives at
+255 (section 1). Commit c6d7d38 declares that check's register ahead of its
+use, the same logic, for Icarus. Run R26 was built from the RTL of 8e2dd46.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test. The frozen netlist and the outline that it gives at
 the planned starting utilization and aspect ratio are listed below, with
-those of R25's netlist and of the first freeze.
+those of R26's netlist and of the first freeze.
 
 ===================================  ===================  ===================  ==================
-Figure                               Commit 8e2dd46       Run R25 (684b0f1)    Run R13 (831ba2e)
+Figure                               Commit c6d7d38       Run R26 (8e2dd46)    Run R13 (831ba2e)
 ===================================  ===================  ===================  ==================
-Cells, buffers and ties included     161,938 (22 macros)  161,853 (22 macros)  159,015
-Cells for the ``size`` check         149,650              149,509              146,470
+Cells, buffers and ties included     162,097 (22 macros)  161,938 (22 macros)  159,015
+Cells for the ``size`` check         149,771              149,650              146,470
 Flip-flops                           39,445               39,445               37,939
-Area of cells and macros             57,046 um²           57,029 um²           56,520 um²
+Area of cells and macros             57,056 um²           57,046 um²           56,520 um²
 Die outline                          691.20 × 172.80 um   691.20 × 172.80 um   691.20 × 172.80 um
 Die area                             119,439 um²          119,439 um²          119,439 um²
-Starting utilization                 52.31% of the core   52.30% of the core   51.77% of the core
+Starting utilization                 52.32% of the core   52.31% of the core   51.77% of the core
 ===================================  ===================  ===================  ==================
 
 9 Floorplan
@@ -1077,17 +1079,17 @@ The figures left inside the block take off the 35 ps of uncertainty. In shift
 mode all ports have 50% of the 10 ns period.
 
 In capture mode ``scan_en`` is not held by case analysis. Its paths to the
-scan-enable pins of the flip-flops and the test enables of the clock gates
-are bounded instead by a maximum delay of 2,352 ps from the port, which is
+scan-enable pins of the flip-flops, the test enables of the clock gates and
+the clock multiplexer's select are bounded instead by a maximum delay of
+2,352 ps from the port, which is
 the controller's wait after it changes ``scan_en`` (IPE Interface
 Specification, section 10) and includes the port's input budget of 588 ps.
 The same bound stands in the implementation constraints, so the flow buffers
 the net of about 40,000 pins for it. The arcs from the clock multiplexer's
 select to its output are disabled in every mode, because the select changes
 only while both clocks are low, and a path from ``scan_en`` would otherwise
-run on through the clock tree. Its path from ``scan_en`` (an AND gate and an
-inverter next to the port) is therefore not timed, and the multiplexer has
-the same wait to settle. The functional and shift modes hold ``scan_en``
+run on through the clock tree. The select's input pins then end the bound
+as internal endpoints. The functional and shift modes hold ``scan_en``
 constant, and ``scan_mode`` is constant in every mode.
 
 11.1 Clock tree

@@ -22,7 +22,8 @@ constraints; R21's hold is at SS (-23.7 ps at FF), R22's at FF (+12.8 ps at
 SS). R23 is R22's routed database repaired on its own parasitics and routed
 again; its figures are those of its final stage, hold at FF (+16.2 ps at
 SS). R24 repeats R23 with useful skew; its figures likewise, hold at FF
-(+1.6 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
+(+1.6 ps at SS). R25's and R26's are those of their final stage, hold at
+FF; R26's final stage reads the detailed route (``ECO=0``). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
 figures of the last run that recorded them, the whole run on R23's final
@@ -58,6 +59,7 @@ R22    831ba2e           signoff, partial     159,015    -92.8     -25,506      
 R23    831ba2e           signoff, whole       159,015    -96.2     -9,716         0.0     0         0       56,520
 R24    831ba2e           signoff, partial     159,015    -56.1     -516           -26.2   0         0       56,520
 R25    684b0f1           signoff, partial     161,853    -108.5    -6,489         +1.4    0         0       57,029
+R26    8e2dd46           signoff, partial     161,938    -111.0    -50,021        -7.6    0         0       57,046
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.
@@ -71,6 +73,7 @@ R06    11 of 12    8.92                   25.96           0.31      0.50
 R10    11 of 12    8.68                   25.76           0.32      0.49
 R11    10 of 12    8.20                   25.80           0.31      0.49
 R25    12 of 12    7.94                   26.01           0.30      0.49
+R26    12 of 12    7.92                   26.13           0.30      0.49
 =====  ==========  =====================  ==============  ========  ========
 
 From R11 the testbench holds the sequences of the second review and a

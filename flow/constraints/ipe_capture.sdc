@@ -31,8 +31,8 @@ source flow/constraints/ipe_ports_core.sdc
 # Scan enable
 # ------------------------------------------------------------------------------
 
-# scan_en is left free in capture, so that its paths to the scan flops and
-# the clock gates' test enables are timed. The test clock controller changes
+# scan_en is left free in capture, so that its paths to the scan flops, the
+# clock gates' test enables and the clock mux select are timed. The test clock controller changes
 # it at least two clk_core periods before the next launch or shift edge
 # (interface specification, section 10), so every path from it gets that
 # bound in place of one period, its input budget included.
