@@ -259,11 +259,10 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_grt.odb $(call stamp,flow/scripts/d
 	  flow/scripts/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
 
 # A repair on the routed database: its own extracted parasitics, the repair
-# (eco.tcl; with ECO_SKEW=1 also the useful skew of eco_skew.tcl, run R24)
-# and the route of every net from its guide (eco_route.sh, eco_route.tcl),
-# each in a session of its own. The
-# router's thread count is pinned as for the detailed route. The final stage
-# reads the repaired route; ECO=0 has it read the detailed route instead.
+# (eco.tcl) and the route of every net from its guide (eco_route.sh,
+# eco_route.tcl), each in a session of its own. The router's thread count is
+# pinned as for the detailed route. The final stage reads the repaired route;
+# ECO=0 has it read the detailed route instead.
 ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),5_4_eco_route,5_2_route)
 
@@ -273,13 +272,27 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb $(call stamp,flow/script
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/scripts/eco_extract.tcl 2>&1 | tee $(LOG_DIR)/5_3_extract.log
 
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(call stamp,flow/scripts/eco.tcl flow/scripts/eco_skew.tcl) $(LOAD)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.spef $(call stamp,flow/scripts/eco.tcl) $(LOAD)
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_3_eco.odb \
                                 $(call stamp,flow/scripts/eco_route.tcl flow/scripts/eco_route.sh) $(LOAD)
 	rm -f $(BUILD_DIR)/5_4_eco_route_pins.txt
 	flow/scripts/eco_route.sh $(ROUTE_THREADS) $(LOG_DIR)/5_4_eco_route.log
+
+# A last round on a final database, in a build folder of its own:
+# make eco-round FROM=build/ipe BUILD_DIR=build/ipe-r28 takes FROM's final
+# database as the detailed route and FROM's synthesis, and runs the slew and
+# hold repair alone (ECO_SETUP=0), routes only the nets that it touched
+# (ECO_ROUTE_ALL=0), and then the final stage, the GDS and the picture.
+.PHONY: eco-round
+eco-round:
+	@test -n "$(FROM)" -a "$(FROM)" != "$(BUILD_DIR)" || { echo "eco-round: FROM must name another build folder"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	cp $(FROM)/6_final.odb $(BUILD_DIR)/5_2_route.odb
+	cp $(FROM)/1_synth.v $(BUILD_DIR)/1_synth.v
+	ECO_SETUP=0 ECO_ROUTE_ALL=0 $(MAKE) --no-print-directory -o $(BUILD_DIR)/5_2_route.odb \
+	  BUILD_DIR=$(BUILD_DIR) ECO=1 eco final gds image-final
 
 # ------------------------------------------------------------------------------
 # Fill, extraction and GDS

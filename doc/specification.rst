@@ -673,15 +673,15 @@ Interlock                                   0.1%         0.0%
 Idle, waiting for the walker                1.5%         1.4%
 ==========================================  ===========  ===========
 
-The lanes, not the walker, set the rate. Since run R25 a book write-back no
-longer displaces a book read while another cycle is free (section 4.3), a
-pass takes its quote credits in stage A, one cycle later than before, and the
-walker holds three word pairs instead of two. The workload run then gives
-7.94 cycles at E = 26.01 (seed 0, the draw that sign-off runs). The rate
-follows E at about 0.31 cycles per evaluation: the other draws of the
-workload (seeds 1 to 5) have E = 26.7 to 27.7, above the 24 of the
-requirement, and give 8.24 to 8.56 cycles, which miss the limit. At E = 24
-the same rate would be about 7.4 cycles. Deeper quote queues (10 or 12
+The lanes, not the walker, set the rate. A book write-back does not
+displace a book read while another cycle is free (section 4.3), a pass takes
+its quote credits in stage A, the walker holds three word pairs, and the
+candidate credits that S2 leaves unused serve the next X read. With the
+frozen RTL the workload run gives 7.92 cycles at E = 26.13 (seed 0, the draw
+that sign-off runs). The rate follows E at about 0.31 cycles per evaluation:
+the other draws of the workload (seeds 1 to 5) have E = 26.75 to 27.82,
+above the 24 of the requirement, and give 8.19 to 8.59 cycles, which miss
+the limit. At E = 24 the same rate would be about 7.3 cycles. Deeper quote queues (10 or 12
 credits a lane) gave 7.76 to 7.88 cycles at seed 0, but took the block over
 the locked cell ceiling of 150,000 (run R25).
 
@@ -1143,16 +1143,13 @@ multiplexer's select gate, and runs the resizer's slew repair, its setup
 repair bounded to 300 iterations, the slew repair again, and its hold repair
 with a margin of 8 ps and at most 1% more instances in buffers.
 
-With ``ECO_SKEW=1`` it first delays the clock of every gate and register on
-which a setup path at SS ends below a margin of 10 ps, by a chain of the
-tree's ``BUFx12`` buffers at its clock pin (useful skew,
-``flow/scripts/eco_skew.tcl``), as far as the paths that the delayed
-registers launch keep the margin, the delayed registers stay within the
-bound on the spread of arrivals of section 11.1 less 10 ps at SS and at FF,
-and no delayed register is a port register; the hold repair may then add
-2%. It is off by default: in run R24 the chains' wires, unextracted while
-the step and the repair ran, took the spread to 176.8 ps at SS and hold at
-FF to -26.2 ps after the route.
+Useful skew on the routed database (a chain of the tree's ``BUFx12``
+buffers at the clock pin of each late gate and register) was tried in run
+R24 and is not part of the flow: in R24 the chains' wires, unextracted while
+the step and the repair ran, took the spread of arrivals to 176.8 ps at SS
+against the bound of section 11.1 and hold at FF to -26.2 ps after the
+route. Its script is kept in ``flow/retired/eco_skew.tcl`` and runs at
+commit 91d580c (``ECO_SKEW=1``).
 
 It holds every unchanged cell in place, puts the fill back where no new or
 resized cell covers it, routes the touched nets globally, and then routes
@@ -1160,6 +1157,16 @@ every net again from its guide (``flow/scripts/eco_route.tcl``): with only
 the touched nets open, the router stopped on pins without an access point
 on untouched nets (run R20). The final stage reads the repaired route
 (``ECO=1``, the default).
+
+The repair times the nets that it adds or changes without their wires,
+since their extracted parasitics stay on the old nets: in run R27 it ended
+at -39.1 ps at SS, and the final extraction gave -141.1 ps, through a gate
+copy whose new net had been timed without its wire. A last round on a final
+database (``make eco-round``, in a build folder of its own) runs the slew
+and hold repair alone (``ECO_SETUP=0``) and routes only the nets that it
+touched (``ECO_ROUTE_ALL=0``), in rounds that add the nets of pins without
+an access point. Its one start, on R27, was stopped by the kernel for memory
+in its fourth routing round, and has no result.
 
 12 Verification
 ===============

@@ -5,14 +5,19 @@
 # ==============================================================================
 
 # One round: the detailed route's own parasitics (eco_extract.tcl), the fill
-# taken out, buffers on the clock multiplexer's long inputs, useful skew on
-# late gates and registers (eco_skew.tcl), slew and capacitance repair,
-# bounded setup and hold repair, legalisation of the new and resized cells
-# only, the wires of every touched net destroyed, an incremental global route
-# and the fill put back where it still fits; the detailed router then routes
-# every net from its guide in a session of its own (eco_route.tcl), since in
-# one session with the timer and the parasitics the router reached 28.7 GB
-# and was stopped by the kernel.
+# taken out, buffers on the clock multiplexer's long inputs, slew and
+# capacitance repair, bounded setup and hold repair, legalisation of the new
+# and resized cells only, the wires of every touched net destroyed, an
+# incremental global route and the fill put back where it still fits; the
+# detailed router then routes every net from its guide in a session of its
+# own (eco_route.tcl), since in one session with the timer and the
+# parasitics the router reached 28.7 GB and was stopped by the kernel.
+#
+# The repair times every net that it adds or changes without wires (the
+# extracted parasitics stay on the old nets, EST-0027), so its own figures
+# are better than those of the route that follows: in R27 it ended at
+# -39.1 ps at SS, and the final extraction gave -141.1 ps, on a gate copy
+# (clone48412) whose new net it had timed without its wire.
 source flow/scripts/load.tcl
 load_corner_stage 5_2_route
 set block [ord::get_db_block]
@@ -208,36 +213,28 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers output ports buffered"
 
 # ------------------------------------------------------------------------------
-# Useful skew
-# ------------------------------------------------------------------------------
-
-# Delay buffers ahead of the clock pins of late gates and registers
-# (eco_skew.tcl), ahead of the repair, so that the slew repair sees the new
-# clock nets and the hold repair the later captures. Off by default
-# (ECO_SKEW=1 turns it on): in R24 the chains' wires, which the repair sees
-# unextracted, took the spread of register arrivals to 176.8 ps at SS against
-# the bound of 120 ps, and hold at FF to -26.2 ps.
-set use_skew [expr {[info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW) eq "1"}]
-if {$use_skew} {
-  source flow/scripts/eco_skew.tcl
-}
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_design -verbose
-report_corner_slack design $report
-report_electrical design
+# ECO_SETUP=0 leaves out the first slew repair and the setup repair, for a
+# last round on a database whose setup repair is done (make eco-round): the
+# slew repair with its margin and the hold repair then run alone, so that
+# few nets change.
+set setup_round [expr {![info exists ::env(ECO_SETUP)] || $::env(ECO_SETUP) ne "0"}]
+if {$setup_round} {
+  repair_design -verbose
+  report_corner_slack design $report
+  report_electrical design
 
-# Setup repair is bounded as after the tree (cts_repair.tcl): the clock-gate
-# enables gain a fraction of a picosecond an iteration.
-set setup_iterations 300
-if {[info exists ::env(ECO_SETUP_ITERATIONS)]} {
-  set setup_iterations $::env(ECO_SETUP_ITERATIONS)
+  # Setup repair is bounded as after the tree (cts_repair.tcl): the clock-gate
+  # enables gain a fraction of a picosecond an iteration.
+  set setup_iterations 300
+  if {[info exists ::env(ECO_SETUP_ITERATIONS)]} {
+    set setup_iterations $::env(ECO_SETUP_ITERATIONS)
+  }
+  repair_timing -setup -repair_tns 10 -max_iterations $setup_iterations -verbose
+  report_corner_slack setup $report
 }
-repair_timing -setup -repair_tns 10 -max_iterations $setup_iterations -verbose
-report_corner_slack setup $report
 
 # The setup repair's moves leave slew misses behind it (R22: 84 pins above
 # the limit at SS in signoff, after the repair on the global route had run
@@ -260,9 +257,8 @@ set hold_margin 8
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-# The useful skew moves captures later, so with it the hold repair may add up
-# to 2% of the instances in buffers (R24: 3,656), else 1% (R23: 855).
-set hold_buffers [expr {$use_skew ? 2 : 1}]
+# The hold repair may add up to 1% of the instances in buffers (R23: 855).
+set hold_buffers 1
 if {[info exists ::env(ECO_HOLD_BUFFER_PERCENT)]} {
   set hold_buffers $::env(ECO_HOLD_BUFFER_PERCENT)
 }

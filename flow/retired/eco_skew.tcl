@@ -4,8 +4,9 @@
 # or clock gate is delayed where the paths that it launches have room
 # ==============================================================================
 
-# Sourced by eco.tcl once the route's parasitics and the flow SDC are read,
-# with ECO_SKEW=1 only. Its one run (R24) judged the chains' delays with
+# Not part of the flow. It runs at commit 91d580c, where
+# flow/scripts/eco.tcl sources it (from flow/scripts/eco_skew.tcl) once the
+# route's parasitics and the flow SDC are read, with ECO_SKEW=1 only. Its one run (R24) judged the chains' delays with
 # their wires unextracted, and after the route the delayed registers came up
 # to 70 ps later than planned: the spread bound and hold at FF were missed.
 # The setup misses that are left after the route are clock-gate enables and

@@ -64,7 +64,7 @@ The first whole signoff run on this machine judged R23 (`signoff run signoff/ipe
 | Layout self-test of the project's checks | every case as expected | 7 of 7 cases, in one piece | R16, `scripts/selftest_layout.sh` | met |
 | Nothing above M7 in the reduced kit | none | none | `make check-kit` | met |
 
-The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11) and met it in the fourth (R25), after `scripts/stall_probe.sh` showed the lanes' L stages busy in 98% of the cycles: the bench's draw at seed 0 gives 7.94 cycles, but the other draws, with 26.7 to 27.7 evaluations per update against the 24 of the requirements, give 8.24 to 8.56, and the cell count lies 491 under its ceiling, which rules out deeper quote queues (specification, section 5).
+The open items also stand in `signoff/pending`. The cell count passes the locked bar but stays about three times the planned 50,000: one evaluation per lane per cycle needs about 12,000 cells of arithmetic per lane, and the implied-in table holds 9,088 flip-flops because every macro is taken (specification, section 8.1). The update interval missed 8.0 in three attempts (runs R06, R10, R11) and met it in the fourth (R25), after `scripts/stall_probe.sh` showed the lanes' L stages busy in 98% of the cycles: the bench's draw at seed 0 meets it, but the other draws, with more evaluations per update than the 24 of the requirements, miss it (figures in the table above), and the cell count lies too close to its ceiling for deeper quote queues (specification, section 5).
 
 The clock tree is balanced by the flow after the tree builder: each early branch is delayed ahead of its gate or leaf buffer (runs R12 to R14). Synthesis gives one clock gate to each enable, up to 811 registers each, and with the tree built below the gates each gate's clock pin led the launching register of its enable by about 226 to 245 ps at SS, so that the worst setup paths ended on the gates' enables. Three attempts failed: an unbounded repair (R13), and gate copies near their registers with and without buffered enables and larger gates (R13 variant H, R15 variants I and J), because the tree builder still put two buffer levels below each copy. The fourth (R22, `flow/scripts/clock_gates.tcl`) splits every gate into ICGx4 copies of at most 24 registers within 50 um and has the tree builder build the gates' clock net alone, so that no buffer stands below a gate: the lead fell to about 40 ps (late arrivals), insertion delay by about 90 ps, the repair after the tree from about 50 to 18 minutes, and signoff's setup at SS from -135.0 ps (R21) to -77.5 ps. The worst setup paths are now the lanes' enable logic itself (about 1,140 ps from the launching clock pin through 30 cells to a gate's enable) and the leg-best queue's read select to the response beat; the repair after the tree and after global routing is bounded to 150 iterations. The repair on the routed parasitics (R23) halved the failing endpoints but not the worst enable, whose last buffers drive wires that the repair sees unextracted; R24 delayed the clocks of the late gates and registers instead (useful skew, `flow/scripts/eco_skew.tcl`): -41.9 ps on 11 endpoints in signoff, at the cost of the tree's spread bound and of hold, so it stays off until its chains are timed with their wires. After the tree, the hold misses (most of them scan inputs fed by a chain neighbour on another branch) are mended in one pass by chains of the kit's hold cells (HB4xp67, HB2xp67) (R15); the misses left at FF in R22 (-11.0 ps, 84 endpoints) were of the same kind, with the neighbours' clock pins up to 80 ps apart on the routed tree, and the repair on the routed parasitics mended them (R23). Global routing has no overflow on the hub of 165 um (R18 to R22); the first floorplan's hub of 67 um had one congested spot, around which the leaves of the implied-in table's gates were routed and lost up to 242 ps on a wire (runs/R16, sections 2 and 3).
 
@@ -90,9 +90,9 @@ The project needs these installed tools: the `signoff` command (the sign-off of 
 | `model/` | Reference model of the quotes, used by the testbench |
 | `tb/` | Top-level testbench, four-state reset check, SRAM simulation models |
 | `doc/` | Specification, interface specification, design review table |
-| `flow/` | ORFS configuration, constraints by mode, the flow's Tcl stages |
-| `scripts/` | Kit reduction and its check, floorplan and scan check, reset check, scan shift, clock skew, track share, SLVT share, GDS layers, feed points, self-tests of these checks |
+| `flow/` | ORFS configuration, constraints by mode, the flow's Tcl stages; `flow/retired/` holds steps tried and left out of the flow (the useful skew of run R24, `eco_skew.tcl`, which runs at commit 91d580c with `ECO_SKEW=1`) |
+| `scripts/` | Kit reduction and its check, floorplan and scan check, reset check, scan shift, clock skew, track share, SLVT share, GDS layers, feed points, self-tests of these checks; setup misses summed by register group (`tns_groups.tcl`, `tns_compare.py`) |
 | `signoff/` | Sign-off configuration, locked limits, pending items |
 | `runs/` | Run table and the record of each run that decided something |
 
-`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it; `make eco` repairs the routed database, and `make final ECO=1` reads the repaired one. `make views` writes the hand-off views into `build/ipe/views`: GDS, abstract LEF, netlist, SPEF at SS and FF, the SDC of each mode (`ipe_top_func.sdc`, `ipe_top_shift.sdc`, `ipe_top_capture.sdc`) written from the sign-off mode files, and Liberty models of func and shift at SS and FF (`ipe_top_func_ss.lib` and so on), each written in a session of its own mode and corner under those constraints. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads (the detailed route with 14, `ROUTE_THREADS`) and runs `signoff` with the project's own checks.
+`make place` runs synthesis through detailed placement into `build/ipe`, `make repair` the timing repair, `make cts` the clock tree with its branch balance (`4_1_tree.odb`) and its timing repair (`4_cts.odb`), and `make groute`, `route`, `final`, `gds` and `views` the stages after it; `make eco` repairs the routed database, and `make final ECO=1` reads the repaired one; `make eco-round FROM=build/ipe BUILD_DIR=build/NAME` runs a last round of slew and hold repair alone on a final database in a folder of its own, routing only the nets that it touches. `make views` writes the hand-off views into `build/ipe/views`: GDS, abstract LEF, netlist, SPEF at SS and FF, the SDC of each mode (`ipe_top_func.sdc`, `ipe_top_shift.sdc`, `ipe_top_capture.sdc`) written from the sign-off mode files, and Liberty models of func and shift at SS and FF (`ipe_top_func_ss.lib` and so on), each written in a session of its own mode and corner under those constraints. `make check-floorplan` and `make early` judge the placed database, `make bench` runs the testbench and coverage through `signoff`, and `make signoff` rebuilds everything with eight threads (the detailed route with 14, `ROUTE_THREADS`) and runs `signoff` with the project's own checks.
