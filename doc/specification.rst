@@ -1165,8 +1165,8 @@ copy whose new net had been timed without its wire. A last round on a final
 database (``make eco-round``, in a build folder of its own) runs the slew
 and hold repair alone (``ECO_SETUP=0``) and routes only the nets that it
 touched (``ECO_ROUTE_ALL=0``), in rounds that add the nets of pins without
-an access point. Its one start, on R27, was stopped by the kernel for memory
-in its fourth routing round, and has no result.
+an access point. On R27 (run R28) it added 170 buffers, routed 1,493 nets
+again in five rounds, and met hold in the flow's final report.
 
 12 Verification
 ===============

@@ -23,11 +23,16 @@ SS). R23 is R22's routed database repaired on its own parasitics and routed
 again; its figures are those of its final stage, hold at FF (+16.2 ps at
 SS). R24 repeats R23 with useful skew; its figures likewise, hold at FF
 (+1.6 ps at SS). R25's and R26's are those of their final stage, hold at
-FF; R26's final stage reads the detailed route (``ECO=0``). Area is the synthesized area of cells and macros. Hold, overflow and
+FF; R26's final stage reads the detailed route (``ECO=0``). R27 is R26's
+routed database repaired on its own parasitics and routed again; its
+figures are those of its final stage, hold at FF (-6.6 ps at SS), and its
+whole signoff run is in its record. R28 is a last round of slew and hold
+repair alone on R27 (``make eco-round``); its figures are those of its final
+stage, hold at FF (+12.3 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them, the whole run on R23's final
-database (commit d7d14b4). R19's
+figures of the last run that recorded them, the whole run on R27's final
+database. R19's
 DRC count is the detailed router's own; signoff's routing check also finds
 no marker on R19.
 
@@ -60,6 +65,8 @@ R23    831ba2e           signoff, whole       159,015    -96.2     -9,716       
 R24    831ba2e           signoff, partial     159,015    -56.1     -516           -26.2   0         0       56,520
 R25    684b0f1           signoff, partial     161,853    -108.5    -6,489         +1.4    0         0       57,029
 R26    8e2dd46           signoff, partial     161,938    -111.0    -50,021        -7.6    0         0       57,046
+R27    8e2dd46           signoff, whole       161,938    -141.1    -21,992        -19.9   0         0       57,046
+R28    8e2dd46           signoff, partial     161,938    -138.9    -21,599        +7.4    0         0       57,046
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.
