@@ -82,10 +82,16 @@ moved it.
 
 The whole run, ``signoff run signoff/ipe.toml -j 8 -D build=build/ipe
 --record`` (signoff 1.6d, RTL and testbench of the frozen commit, beside
-the project's own checks and two experiment runs), started at 05:18 UTC and had
-not ended when this record was written (it was in its constraint audits,
-after three and a half hours), so it has no verdict yet. The checks that
-had ended:
+the project's own checks and two experiment runs), took 3 h 25 min
+(12,275 s) and ends:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ipe (not signed off): 24 passed; failed: ir; open: slack,
+     clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+     faults, record
+
+Each check:
 
 .. code-block:: text
 
@@ -119,11 +125,17 @@ had ended:
    FAIL  ir           1 of 2 items passed
            fail drop/VDD: 3.1306 % (at most 3), 21.9 mV at clkbal_917 (355.428, 126.63)
 
-Exceptions, routing, levels, goals, faults and record had not ended and
-are not judged on R27. The IR miss was not on the pending list, so the run
-cannot end in PASS or OPEN; ``ipe:ir`` now lists it. VSS drops 2.97%
-(R25: 2.25% on VDD, 2.96% on VSS); the cause of VDD's rise was not
-investigated.
+   PASS  exceptions   3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+The IR miss was not on the pending list when the run started, so the run
+ends in FAIL; ``ipe:ir`` now lists it. VSS drops 2.97%, at 223.4 mW in the
+workload run at TT (R25: 2.25% on VDD, 2.96% on VSS, at 208 mW); the
+cause of VDD's rise was not investigated.
 
 The failures:
 

@@ -26,7 +26,7 @@ SS). R24 repeats R23 with useful skew; its figures likewise, hold at FF
 FF; R26's final stage reads the detailed route (``ECO=0``). R27 is R26's
 routed database repaired on its own parasitics and routed again; its
 figures are those of its final stage, hold at FF (-6.6 ps at SS), and its
-whole signoff run is in its record. R28 is a last round of slew and hold
+whole signoff run (SIGNOFF FAIL on the IR drop of VDD) is in its record. R28 is a last round of slew and hold
 repair alone on R27 (``make eco-round``); its figures are those of its final
 stage, hold at FF (+12.3 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.

@@ -14,7 +14,7 @@ The first picture shows the placed block of run R18 (`make image`, scaled down w
 
 The block is **not signed off**. The RTL is frozen at commit c6d7d38 (specification, section 8.2); since the first freeze at 831ba2e it changed three times, each for a failing test (684b0f1, 4eef43b and 8e2dd46 with c6d7d38). The current layout is run **R27**: run R26's detailed route (synthesis to route from the netlist of 8e2dd46, the frozen RTL's logic; equiv passes against c6d7d38) repaired on its own extracted parasitics and routed again (`make eco final gds ECO=1 THREADS=8 ROUTE_THREADS=14`, flow of commit 91d580c). A clean rebuild from the frozen commit synthesises another netlist of the same logic (149,771 cells for the size check against 149,650) and has not been laid out. The figures below are those of this commit, run on the flow and constraints of commit 91d580c (the flow scripts changed since only in the useful-skew step that was off and the last round that R28 adds): the layout's from R27 and its whole signoff run, the bench, coverage and mutant figures from the frozen RTL and testbench in that same run, unless a row names another run. `runs/README.rst` lists every run, and `runs/R27_routed_repair.rst` holds R27's record.
 
-The whole signoff run on R27 (`signoff run signoff/ipe.toml -j 8 -D build=build/ipe --record`, signoff 1.6d, started 05:18 UTC) had not ended at this commit (after three and a half hours it was in its last checks), so it gives no verdict yet; with the IR miss below, which was not on the pending list when it started, it cannot end in PASS or OPEN. Of its checks, lock, size, design, bench, structure, coverage, equiv, placement, gatesim, mutants, rtl, drc, grid, crossings, lvs, power, macros, parasitics, corners, sdc and constrained pass; frozen, rebuilt and antenna are not applicable; slack, electrical and clocks fail on pending items; ir fails; exceptions, routing, levels, goals, faults and record had not ended, so they are not judged on R27. The project's own checks pass on R27: clock skew, SLVT share, GDS layers, track share, floorplan and chains, the scan shift through every chain and the layout self-test.
+The whole signoff run on R27 (`signoff run signoff/ipe.toml -j 8 -D build=build/ipe --record`, signoff 1.6d, 3 h 25 min) ends **SIGNOFF FAIL**: 24 checks pass (lock, size, design, bench, structure, coverage, equiv, placement, gatesim, mutants, rtl, drc, grid, crossings, lvs, power, macros, parasitics, corners, constrained, sdc, exceptions, routing, goals); frozen, rebuilt, antenna, levels, faults and record are not applicable; slack, electrical and clocks are open on pending items; ir fails, a miss that was not on the pending list when the run started and now stands there as `ipe:ir`. Power is 223.4 mW in the workload run at TT. The project's own checks pass on R27: clock skew, SLVT share, GDS layers, track share, floorplan and chains, the scan shift through every chain and the layout self-test.
 
 What is open (each in `signoff/pending`, with its figures):
 
@@ -22,7 +22,7 @@ What is open (each in `signoff/pending`, with its figures):
 - Hold misses on one scan hop, `u_strat_tx.g_queue[5].first[49]` QN straight into `g_lane[4].u_lane.quote_n[74]` SI across two clock-gate groups whose clocks lie 75 ps apart: -19.0 ps at FF (with a second hop, -6.5 ps), -13.3 ps at TT, -5.6 ps at SS, in every mode (`ipe:slack`). The repair left it with its margin of 8 ps on the detailed route's parasitics, and the route of every net again moved the clocks.
 - Slew: 10 pins above 320 ps at SS in every mode, worst 358.1 ps, none at TT or FF (`ipe:electrical`).
 - Clock slew at TT: 3 of 39,445 register clock pins above 60 ps in every mode, worst 60.6 ps (`u_leg_best.g_table[0].entry_n[1][1745]`), in the leg-best tables (`ipe:clocks`; R23: 185 pins, worst 75.0 ps).
-- Static IR drop on VDD: 3.13% against 3% (21.9 mV at `clkbal_917`, at x = 355.4 um in the hub), VSS 2.97%, at the workload's power (`ipe:ir`, added after the run; R25: 2.25% and 2.96%). Not investigated yet.
+- Static IR drop on VDD: 3.13% against 3% (21.9 mV at `clkbal_917`, at x = 355.4 um in the hub), VSS 2.97%, at the workload's power (`ipe:ir`, added after the run; R25: 2.25% and 2.96% at 208 mW; R27: 223.4 mW). Not investigated yet.
 - The planned size: about 150,000 cells against about 50,000 (`planned_cells`).
 - The update interval meets 8.0 cycles only at seed 0, the draw that signoff runs; seeds 1 to 5 miss it (table below).
 - Weaknesses: the `scan_en` settling bound of capture mode rests on the interface specification's wait alone, since no testbench models the test clock controller; the repair on the routed parasitics is optimistic for new nets (above); `tb/ipe_tb.sv` does not compile in Icarus (the reset check uses its own testbench).
@@ -50,14 +50,14 @@ What is open (each in `signoff/pending`, with its figures):
 | Clock skew over registers and SRAMs (own bound) | at most 120 ps | 72.8 ps at SS, 69.7 ps at FF over 39,467 register and 22 SRAM clock pins, extracted parasitics, mean register arrival 734.9 ps at SS | R27, `scripts/clock_skew.tcl` | met |
 | SRAM clock against the registers' mean (own bound) | within 40 ps | at most 24.8 ps at SS and 20.1 ps at FF | R27, `scripts/clock_skew.tcl` | met |
 | Clock slew at register clock pins (TT) | at most 60 ps | 3 of 39,445 pins above in every mode, worst 60.6 ps (u_leg_best.g_table[0].entry_n[1][1745]/CLK); every other clock check passes | R27, whole signoff run | open |
-| Constraint audits (sdc, constrained, exceptions) | pass | sdc and constrained pass in func, shift and capture on the final database; exceptions had not ended | R27, whole signoff run | open on exceptions |
+| Constraint audits (sdc, constrained, exceptions) | pass | pass in func, shift and capture on the final database | R27, whole signoff run | met |
 | Setup after the clock tree at SS (estimated parasitics) | 0 ps | -61.5 ps (TNS -17.1 ns) after the bounded repair | R26 (R27's tree) | open |
 | Hold after the clock tree (estimated parasitics) | 0 ps | +17.1 ps at SS, -0.7 ps at FF after the repair (met after the global route's repair) | R26 (R27's tree) | open at this stage |
 | Global-route overflow | 0 | 0, before and after the repair on its parasitics | R26 (R27's global route) | met |
-| Detailed-route violations | 0 | 0 by the router's own count after the route again from the guides (4,090 s on 14 threads); signoff's routing check had not ended on R27 | R27, flow | met in the flow, not judged by signoff |
+| Detailed-route violations | 0 | 0 by the router's own count after the route again from the guides (4,090 s on 14 threads), and signoff's routing check passes (6 of 6 items) | R27, flow and whole signoff run | met |
 | Setup and hold at SS and FF with extracted parasitics | 0 ps | setup -123.6 ps at SS in func and capture (386 endpoints, -14.81 ns in all), met at TT and FF and in shift; hold on one scan hop -19.0 ps at FF (2 endpoints), -13.3 ps at TT, -5.6 ps at SS, in every mode | R27, whole signoff run | open |
 | Settling of `scan_en` in capture mode (2,352 ps from the port, interface specification, section 10) | met | +708.7 ps at its worst end, the clock mux select, at SS | R27, signoff timing report | met |
-| Static IR drop per rail | within 3% | VDD 3.13% (fails), VSS 2.97%, at the workload's power, with the 85 feed points of each rail | R27, whole signoff run | open |
+| Static IR drop per rail | within 3% | VDD 3.13% (fails), VSS 2.97%, at the workload's power (223.4 mW at TT), with the 85 feed points of each rail | R27, whole signoff run | open |
 | Hand-off views by mode | SDC of func, shift and capture from the sign-off mode files; Liberty of func and shift at SS and FF | written (`make views`, five sessions) | R27 | met |
 | No shape or via above M7 in the final GDS | none | none (39 layers, 246 cells) | R27, `scripts/check_gds_layers.py` | met |
 | Power grid's share of the M6 and M7 tracks (own bound) | at most 35% | M6 17.1%, M7 24.6% | R27, `scripts/track_share.tcl` | met |
