@@ -294,6 +294,22 @@ eco-round:
 	ECO_SETUP=0 ECO_ROUTE_ALL=0 $(MAKE) --no-print-directory -o $(BUILD_DIR)/5_2_route.odb \
 	  BUILD_DIR=$(BUILD_DIR) ECO=1 eco final gds image-final
 
+# A metal-only round on a final database, in a build folder of its own:
+# make rail-round FROM=build/ipe-r28 BUILD_DIR=build/ipe-r29 takes FROM's
+# final database as the detailed route, draws the via stacks that the rails
+# beside the macros' halos lack (rail_patch.tcl, rail_vias.tcl), routes only
+# the nets that came near them, and runs the final stage, the GDS and the
+# picture. No cell moves.
+.PHONY: rail-round
+rail-round:
+	@test -n "$(FROM)" -a "$(FROM)" != "$(BUILD_DIR)" || { echo "rail-round: FROM must name another build folder"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	cp $(FROM)/6_final.odb $(BUILD_DIR)/5_2_route.odb
+	cp $(FROM)/1_synth.v $(BUILD_DIR)/1_synth.v
+	$(OPENROAD) flow/scripts/rail_patch.tcl 2>&1 | tee $(LOG_DIR)/5_3_rail_patch.log
+	ECO_ROUTE_ALL=0 $(MAKE) --no-print-directory -o $(BUILD_DIR)/5_3_eco.odb \
+	  BUILD_DIR=$(BUILD_DIR) ECO=1 eco final gds image-final
+
 # ------------------------------------------------------------------------------
 # Fill, extraction and GDS
 # ------------------------------------------------------------------------------
@@ -385,6 +401,7 @@ signoff:
 	$(PYTHON_EXE) scripts/check_slvt.py $(BUILD_DIR)/6_final.v 2>&1 | tee $(LOG_DIR)/check_slvt.log || status=1; \
 	$(FINAL_CHECK) scripts/clock_skew.tcl 2>&1 | tee $(LOG_DIR)/clock_skew.log || status=1; \
 	$(FINAL_CHECK) scripts/track_share.tcl 2>&1 | tee $(LOG_DIR)/track_share.log || status=1; \
+	$(FINAL_CHECK) scripts/check_rails.tcl 2>&1 | tee $(LOG_DIR)/check_rails.log || status=1; \
 	$(FINAL_CHECK) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan_final.log || status=1; \
 	$(FINAL_CHECK) scripts/worst_paths.tcl 2>&1 | tee $(LOG_DIR)/worst_paths.log || status=1; \
 	scripts/xcheck.sh --out build/xcheck || status=1; \
@@ -404,5 +421,6 @@ scan-shift: $(BUILD_DIR)/6_final.v
 	$(PYTHON_EXE) scripts/scan_shift.py $< --out $(BUILD_DIR)/scan_shift --threads $(THREADS) \
 	  2>&1 | tee $(LOG_DIR)/scan_shift.log
 
-selftest-layout: $(BUILD_DIR)/2_3_pdn.odb $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/4_1_tree.odb $(BUILD_DIR)/6_final.v
+selftest-layout: $(BUILD_DIR)/2_3_pdn.odb $(BUILD_DIR)/3_3_place.odb $(BUILD_DIR)/4_1_tree.odb \
+                 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v
 	scripts/selftest_layout.sh 2>&1 | tee $(LOG_DIR)/selftest_layout.log

@@ -988,8 +988,9 @@ The grid shares M1 to M7 with the signals. Its layers are used as below.
 Layer   Direction   Use
 ======  ==========  ======================================================
 M1, M2  horizontal  Standard-cell rails
-M5      vertical    Straps, and the connection of the macros over their M4
-                    power pins
+M5      vertical    Straps, with a via stack down to each rail of their net
+                    that they cross, and the connection of the macros over
+                    their M4 power pins
 M6      horizontal  Straps
 M7      vertical    Mesh of straps at the kit's widest strap width, carrying
                     the feed points
@@ -1025,6 +1026,15 @@ Rails on M1 and M2  0.2%
 Margin              0.6%
 Total               3.0%
 ==================  ====
+
+The core grid's M5 straps end at the macros' halo of 2 um. The rail that
+runs just outside the halo, 2.01 um from a macro's north or south edge,
+would then cross no strap for the width of the macro and be fed along its
+own M1 and M2 (about 28 ohm/um) from up to 43 um away. The grid stage
+(``flow/scripts/rail_vias.tcl``) extends those straps across that rail and
+draws their via stacks, 36 of them, so that every rail meets a via stack to
+M5 at least every 10 um; ``scripts/check_rails.tcl`` checks this on the
+final database.
 
 M6 and M7 also carry the long buses, so the grid's share of their tracks is
 held near 30%. The share is measured and reported with the IR analysis.
@@ -1167,6 +1177,13 @@ and hold repair alone (``ECO_SETUP=0``) and routes only the nets that it
 touched (``ECO_ROUTE_ALL=0``), in rounds that add the nets of pins without
 an access point. On R27 (run R28) it added 170 buffers, routed 1,493 nets
 again in five rounds, and met hold in the flow's final report.
+
+A metal-only round (``make rail-round``, in a build folder of its own,
+``flow/scripts/rail_patch.tcl``) draws on a final database the rail via
+stacks of section 10 that its grid stage did not yet draw, takes the wires
+of the signal nets that come within 60 nm of the new shapes on M3 to M5,
+and routes those nets alone from their guides; no cell moves. On a database
+whose grid stage drew them it draws nothing.
 
 12 Verification
 ===============

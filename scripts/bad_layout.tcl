@@ -9,6 +9,7 @@
 #   clock      one SRAM clock pin moved onto the root of the tree
 #   floorplan  one SRAM mirrored, so that its pins face away from the logic
 #   chain      one scan flop taken out of its chain
+#   rails      the via stacks to M5 of one VDD rail taken out over 20 um
 
 set kind   $::env(BAD_KIND)
 set input  $::env(BAD_IN)
@@ -29,6 +30,38 @@ proc first_macro {block} {
 }
 
 switch $kind {
+  rails {
+    # The first rail, from the south, with two or more stacks in the window
+    set dbu   [$block getDefUnits]
+    set net   [$block findNet VDD]
+    set x0    [expr {[$die xMin] + [$die dx] / 2}]
+    set x1    [expr {$x0 + 20 * $dbu}]
+    set boxes [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} { continue }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M2"} { continue }
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$cx >= $x0 && $cx <= $x1} {
+          dict lappend boxes [expr {([$box yMin] + [$box yMax]) / 2}] $box
+        }
+      }
+    }
+    set taken 0
+    foreach y [lsort -integer [dict keys $boxes]] {
+      if {[llength [dict get $boxes $y]] >= 2} {
+        foreach box [dict get $boxes $y] {
+          odb::dbSBox_destroy $box
+          incr taken
+        }
+        break
+      }
+    }
+    if {$taken == 0} { error "bad_layout: no via stack to take out" }
+    puts "bad_layout: $taken via stacks taken out"
+  }
+
   grid {
     set net   [$block findNet VDD]
     set swire [odb::dbSWire_create $net ROUTED]

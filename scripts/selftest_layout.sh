@@ -60,6 +60,14 @@ damage grid "$pdn" &&
   fail_text="track_share: FAIL, the grid" run_case track_share "$out_dir/bad_grid.odb" fail "$out_dir/track_share_bad.log" \
     openroad_check scripts/track_share.tcl "$out_dir/bad_grid.odb"
 
+# Via stacks on every rail, on the final database, where an edit after the
+# grid stage could have left a rail without them
+final=$build_dir/6_final.odb
+run_case check_rails "$final" pass "$out_dir/check_rails_good.log" openroad_check scripts/check_rails.tcl "$final"
+damage rails "$final" &&
+  fail_text="check_rails: FAIL, 1 rail" run_case check_rails "$out_dir/bad_rails.odb" fail "$out_dir/check_rails_bad.log" \
+    openroad_check scripts/check_rails.tcl "$out_dir/bad_rails.odb"
+
 # Floorplan and scan targets
 placed=$build_dir/3_3_place.odb
 run_case check_floorplan "$placed" pass "$out_dir/floorplan_good.log" openroad_check scripts/check_floorplan.tcl "$placed"

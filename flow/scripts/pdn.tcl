@@ -61,4 +61,15 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# pdngen cuts the core grid's M5 straps at the macros' halo, which leaves the
+# rail just outside it without a via stack for the width of the macro.
+# rail_vias.tcl extends those straps and draws the stacks; every rail must
+# then reach one at least every 10 um.
+source flow/scripts/rail_vias.tcl
+rail_vias_add
+set gaps [rail_vias_gaps]
+if {[llength $gaps] > 0} {
+  error "pdn: [llength $gaps] rail stretches without a via stack: $gaps"
+}
+
 save_stage 2_3_pdn
