@@ -1009,7 +1009,7 @@ VDD columns         17, at x = 16.888 um and every 40 um up to 656.888 um
 VSS columns         17, at x = 34.388 um and every 40 um up to 674.388 um
 Rows, both nets     5, at y = 6.4, 46.4, 86.4, 126.4 and 166.4 um
 Points per net      17 × 5 = 85
-Current per point   about 3.5 mA (208 mW at 0.7 V, run R25)
+Current per point   about 3.8 mA (223.4 mW at 0.7 V, run R29)
 ==================  =======================================================
 
 The analysis uses the SRAM powers of the requirements, 6 mW per 256x256 macro

@@ -28,10 +28,13 @@ routed database repaired on its own parasitics and routed again; its
 figures are those of its final stage, hold at FF (-6.6 ps at SS), and its
 whole signoff run (SIGNOFF FAIL on the IR drop of VDD) is in its record. R28 is a last round of slew and hold
 repair alone on R27 (``make eco-round``); its figures are those of its final
-stage, hold at FF (+12.3 ps at SS). Area is the synthesized area of cells and macros. Hold, overflow and
+stage, hold at FF (+12.3 ps at SS). R29 is R28 with the via stacks that
+eight rail stretches beside the macros lacked (``make rail-round``); its
+figures are those of its final stage, hold at FF (+12.3 ps at SS), and its
+whole signoff run is in its record. Area is the synthesized area of cells and macros. Hold, overflow and
 DRC count stay empty until a run reaches the stage that measures them.
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the last run that recorded them, the whole run on R27's final
+figures of the last run that recorded them, the whole run on R29's final
 database. R19's
 DRC count is the detailed router's own; signoff's routing check also finds
 no marker on R19.
@@ -67,6 +70,7 @@ R25    684b0f1           signoff, partial     161,853    -108.5    -6,489       
 R26    8e2dd46           signoff, partial     161,938    -111.0    -50,021        -7.6    0         0       57,046
 R27    8e2dd46           signoff, whole       161,938    -141.1    -21,992        -19.9   0         0       57,046
 R28    8e2dd46           signoff, partial     161,938    -138.9    -21,599        +7.4    0         0       57,046
+R29    8e2dd46           signoff, whole       161,938    -138.9    -21,599        +7.4    0         0       57,046
 =====  ================  ===================  =========  ========  =============  ======  ========  ======  ============
 
 The testbench runs are summarized below.
